@@ -1,0 +1,165 @@
+# Implementation flow of ink_split: eight hardened strip_engine partitions and the top around them.
+# Each stage of each level writes an .odb and a .def checkpoint under $(BUILD)/LEVEL, and is redone
+# when the content of its inputs changes.
+
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+BUILD ?= build/flow
+ENGINE = strip_engine
+TOP = ink_split
+LEVELS = $(ENGINE) $(TOP)
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM)/lib/NLDM
+LEF_DIR = $(PLATFORM)/lef
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MEMORIES = fakeram_256x64 fakeram_256x128
+MEMORY_LEFS = $(MEMORIES:%=$(LEF_DIR)/%.lef)
+MEMORY_LIBS = $(MEMORIES:%=$(LIB_DIR)/%.lib)
+cell_libs = $(foreach vt,LVT RVT SLVT,\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, and plain flops stay at
+# DFFHQNx1 so that the scan stage can swap each one for SDFHx1.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFL* DHL* DLL*
+
+# Sources and constraints of each level; the mode file sources its neighbours, which count too
+DESIGN_JSON.$(TOP) ?= design.json
+DESIGN_JSON.$(ENGINE) ?= designs/$(ENGINE).json
+json = $(shell $(TCLSH) flow/design_json.tcl $(DESIGN_JSON.$(1)) $(2))
+sdc = $(or $(call json,$(1),flow sdc),constraints/$(1)/func.sdc)
+SDC.$(TOP) ?= $(call sdc,$(TOP))
+SDC.$(ENGINE) ?= $(call sdc,$(ENGINE))
+CONSTRAINTS.$(TOP) = $(wildcard $(dir $(firstword $(SDC.$(TOP))))*.sdc)
+CONSTRAINTS.$(ENGINE) = $(wildcard $(dir $(firstword $(SDC.$(ENGINE))))*.sdc)
+RTL.$(TOP) = $(call json,$(TOP),files)
+RTL.$(ENGINE) = $(call json,$(ENGINE),files)
+
+# Engine views for the top, from the placed engine unless ENGINE_VIEWS_FROM names an earlier stage
+VIEWS = $(BUILD)/$(ENGINE)/views
+ENGINE_VIEWS_FROM ?= 5_place
+ENGINE_LEF = $(VIEWS)/$(ENGINE).lef
+ENGINE_LIBS = $(VIEWS)/$(ENGINE)_ss.lib $(VIEWS)/$(ENGINE)_tt.lib $(VIEWS)/$(ENGINE)_ff.lib
+CORNER.ss = SS
+CORNER.tt = TT
+CORNER.ff = FF
+ENGINE_VIEWS = $(ENGINE_LEF) $(ENGINE_LIBS)
+
+LEFS.$(ENGINE) = $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
+LEFS.$(TOP) = $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ENGINE_LEF)
+LIBS.$(ENGINE) = $(call cell_libs,SS) $(MEMORY_LIBS)
+LIBS.$(TOP) = $(call cell_libs,SS) $(VIEWS)/$(ENGINE)_ss.lib $(MEMORY_LIBS)
+VIEWS_NEEDED.$(ENGINE) =
+VIEWS_NEEDED.$(TOP) = $(ENGINE_LEF) $(VIEWS)/$(ENGINE)_ss.lib
+
+# Settings of each level; every LEVEL_NAME there reaches the scripts as FLOW_NAME
+include $(LEVELS:%=flow/%.mk)
+settings = $(foreach name,$(filter $(1)_%,$(.VARIABLES)),FLOW_$(patsubst $(1)_%,%,$(name))="$($(name))")
+
+STAGES = synth floorplan pdn scan place
+
+.PHONY: all views $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%)) clean-flow FORCE
+all: $(LEVELS) views
+$(ENGINE): $(BUILD)/$(ENGINE)/5_place.odb
+$(TOP): $(BUILD)/$(TOP)/5_place.odb
+views: $(ENGINE_VIEWS)
+$(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-pdn: $(BUILD)/$(level)/3_pdn.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-scan: $(BUILD)/$(level)/4_scan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/5_place.odb))
+
+# A stamp holds the digest of a stage's inputs and is rewritten only when that digest changes,
+# so that a stage is redone for new content and never for a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_WORDS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+STAMP_WORDS = $(SYNTH) $(SYNTH_VERSION) $(PNR) $(PNR_VERSION) $(PNR_REPAIR_DESIGN) $(DONT_USE) $(THREADS)
+
+# One session of the router: level, input, output name, Liberty (default the slow corner's),
+# script, further settings
+define pnr
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(dir $(3))
+	FLOW_LEVEL=$(1) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_REPORTS=$(BUILD)/$(1)/reports \
+	FLOW_PLATFORM=$(PLATFORM) FLOW_LEFS="$(LEFS.$(1))" FLOW_LIBS="$(or $(4),$(LIBS.$(1)))" \
+	FLOW_SDC="$(SDC.$(1))" FLOW_DFM=$(BUILD)/dfm/$(1).tcl FLOW_DONT_USE="$(DONT_USE)" \
+	FLOW_REPAIR_DESIGN="$(PNR_REPAIR_DESIGN)" \
+	$(call settings,$(1)) $(6) \
+	$(PNR) $(5) > $(BUILD)/$(1)/logs/$(notdir $(3)).log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/logs/$(notdir $(3)).log; false; }
+endef
+
+# DFM rules applied to the installed kit
+$(BUILD)/dfm/%.tcl: flow/dfm.tcl $(TECH_LEF) $(CELL_LEFS)
+	@mkdir -p $(@D)
+	$(TCLSH) flow/dfm.tcl $* $@ $(CELL_LEFS)
+
+# Synthesis
+$(BUILD)/%/stamps/synth: tools/synth.tcl flow/synth.tcl flow/load.tcl flow/report.tcl \
+		$$(DESIGN_JSON.$$*) $$(RTL.$$*) $$(CONSTRAINTS.$$*) $$(VIEWS_NEEDED.$$*) $(BUILD)/dfm/%.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/1_synth.odb: $(BUILD)/%/stamps/synth
+	@mkdir -p $(@D)/logs $(@D)/reports
+	SYNTH_TOP=$* SYNTH_FILES="$(RTL.$*)" SYNTH_INCLUDES="$(call json,$*,inc)" \
+	SYNTH_DEFINES="$(call json,$*,defines)" SYNTH_LIBS="$(LIBS.$*)" SYNTH_LEFS="$(LEFS.$*)" \
+	SYNTH_RC=$(PLATFORM)/setRC.tcl SYNTH_DONT_USE="$(DONT_USE)" SYNTH_SDC="$(SDC.$*)" \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS=$(THREADS) SYNTH_NETLIST=$(@D)/1_synth.v \
+	SYNTH_REPORTS=$(@D)/reports $(SYNTH) > $(@D)/logs/1_synth_netlist.log 2>&1 \
+	|| { tail -20 $(@D)/logs/1_synth_netlist.log; false; }
+	$(call pnr,$*,$(@D)/1_synth.v,$(@D)/1_synth,,flow/synth.tcl)
+
+# Floorplan, power grid, scan and placement
+$(BUILD)/%/stamps/floorplan: flow/floorplan_$$*.tcl flow/load.tcl flow/report.tcl flow/$$*.mk \
+		$(BUILD)/%/1_synth.odb $$(CONSTRAINTS.$$*) $(BUILD)/dfm/%.tcl FORCE
+	$(stamp)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
+	$(call pnr,$*,$(@D)/1_synth.odb,$(@D)/2_floorplan,,flow/floorplan_$*.tcl)
+
+$(BUILD)/%/stamps/pdn: flow/pdn_$$*.tcl flow/load.tcl flow/report.tcl flow/$$*.mk \
+		$(BUILD)/%/2_floorplan.odb $$(CONSTRAINTS.$$*) $(BUILD)/dfm/%.tcl FORCE
+	$(stamp)
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
+	$(call pnr,$*,$(@D)/2_floorplan.odb,$(@D)/3_pdn,,flow/pdn_$*.tcl)
+
+$(BUILD)/%/stamps/scan: flow/scan.tcl flow/scan_$$*.tcl flow/load.tcl flow/report.tcl flow/$$*.mk \
+		$(BUILD)/%/3_pdn.odb $$(CONSTRAINTS.$$*) $(BUILD)/dfm/%.tcl FORCE
+	$(stamp)
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/stamps/scan
+	$(call pnr,$*,$(@D)/3_pdn.odb,$(@D)/4_scan,,flow/scan.tcl)
+
+$(BUILD)/%/stamps/place: flow/place.tcl flow/load.tcl flow/report.tcl flow/$$*.mk \
+		$(BUILD)/%/4_scan.odb $$(CONSTRAINTS.$$*) $(BUILD)/dfm/%.tcl FORCE
+	$(stamp)
+$(BUILD)/%/5_place.odb: $(BUILD)/%/stamps/place
+	$(call pnr,$*,$(@D)/4_scan.odb,$(@D)/5_place,,flow/place.tcl)
+
+# Engine views for the top: the abstract, and Liberty written with one corner loaded at a time
+$(BUILD)/$(ENGINE)/stamps/views: flow/views.tcl flow/load.tcl flow/$(ENGINE).mk $(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb \
+		$(CONSTRAINTS.$(ENGINE)) $(BUILD)/dfm/$(ENGINE).tcl FORCE
+	$(stamp)
+$(ENGINE_LEF): $(BUILD)/$(ENGINE)/stamps/views
+	$(call pnr,$(ENGINE),$(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb,$(VIEWS)/$(ENGINE),,flow/views.tcl)
+$(VIEWS)/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/stamps/views
+	$(call pnr,$(ENGINE),$(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb,$(VIEWS)/$(ENGINE)_$*,$(call cell_libs,$(CORNER.$*)) $(MEMORY_LIBS),flow/views.tcl,FLOW_CORNER=$*)
+
+# Checks and benches of the project, kept beside the flow
+-include checks/floorplan.mk tests/bench.mk
+
+clean-flow:
+	rm -rf $(BUILD)/$(ENGINE) $(BUILD)/$(TOP) $(BUILD)/dfm

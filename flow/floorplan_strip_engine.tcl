@@ -1,0 +1,163 @@
+# Engine floorplan: memories along the north edge, lanes below them, ports on the south edge
+# facing the spine
+
+source flow/load.tcl
+source flow/report.tcl
+
+# Memories by kind, in lane order
+proc memories {name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+set curve [memories fakeram_256x64]
+set line [memories fakeram_256x128]
+if {[llength $curve] != 4 || [llength $line] != 3} {
+  error "expected four curve and three error-line memories, found [llength $curve] and [llength $line]"
+}
+foreach inst [concat $curve $line] {
+  puts "memory [$inst getName] [[$inst getMaster] getName]"
+}
+
+# Least channel: room beside the halos for five hold buffers on each memory input that faces it,
+# half full. The first channel, between the lanes 0 and 1 curve pair and error line 0, has most.
+proc inputs {inst} {
+  set count 0
+  foreach term [[$inst getMaster] getMTerms] {
+    if {[$term getSigType] eq "SIGNAL" && [$term getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+set memory_width [expr {double([[[lindex $curve 0] getMaster] getWidth]) / $dbu}]
+set column_height [expr {double([[[lindex $line 0] getMaster] getHeight]) / $dbu}]
+set curve_height [expr {double([[[lindex $curve 0] getMaster] getHeight]) / $dbu}]
+set halo $env(FLOW_MACRO_HALO)
+set back_gap $env(FLOW_BACK_GAP)
+set hold_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_area [expr {5.0 * ([inputs [lindex $curve 0]] * 2 + [inputs [lindex $line 0]]) \
+  * [$hold_buffer getWidth] * [$hold_buffer getHeight] / ($dbu * $dbu)}]
+set least_channel [expr {2 * $halo + $hold_area / ($column_height * 0.5)}]
+
+# Outline from the synthesized area, no narrower than the memory columns with their channels
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findSite asap7sc7p5t]] ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {$area / $env(FLOW_UTILIZATION)}]
+set core_width [expr {max(sqrt($core_area / $env(FLOW_ASPECT)), 5 * $memory_width + $back_gap + 3 * $least_channel)}]
+set core_width [expr {$site_width * ceil($core_width / $site_width)}]
+set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set margin $env(FLOW_CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
+set_level_layers
+puts [format "engine core %.3f x %.3f um for %.1f um2 of cells and macros" $core_width $core_height $area]
+
+# Track pitch and origin of a layer across its direction
+proc track {layer} {
+  global block dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+# A memory at a location, moved up to a track step east and down so that its M4 pins meet M4
+# tracks and the vias above them meet M5 tracks
+proc place_memory {inst x y orientation} {
+  global dbu
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$term getBBox]
+      break
+    }
+  }
+  lassign [track M5] origin_x step_x
+  lassign [track M4] origin_y step_y
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set shift_x [expr {($origin_x - $center_x) % $step_x}]
+  set shift_y [expr {($origin_y - $center_y) % $step_y}]
+  if {$shift_y > 0} {
+    incr shift_y -$step_y
+  }
+  set origin [$inst getLocation]
+  $inst setLocation [expr {[lindex $origin 0] + $shift_x}] [expr {[lindex $origin 1] + $shift_y}]
+  $inst setPlacementStatus FIRM
+}
+
+# Columns from west to east: curve pair of lanes 0 and 1 (pins east), error line 0 (pins west),
+# error lines 1 (pins east) and 2 (pins west), curve pair of lanes 2 and 3 (pins west).
+# Columns whose pins meet share a channel; line 0 and line 1 stand back to back.
+set channel [expr {($core_width - 5 * $memory_width - $back_gap) / 3}]
+set core_left $margin
+set core_top [expr {$margin + $core_height}]
+set column_bottom [expr {$core_top - $column_height}]
+puts [format "memory channels %.2f um, at least %.2f um" $channel $least_channel]
+
+set x $core_left
+place_memory [lindex $curve 0] $x $column_bottom MY
+place_memory [lindex $curve 1] $x [expr {$column_bottom + $curve_height}] MY
+set channel_1 [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $channel}]]
+set x [expr {$x + $memory_width + $channel}]
+place_memory [lindex $line 0] $x $column_bottom R0
+set gap [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $back_gap}]]
+set x [expr {$x + $memory_width + $back_gap}]
+place_memory [lindex $line 1] $x $column_bottom MY
+set channel_2 [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $channel}]]
+set x [expr {$x + $memory_width + $channel}]
+place_memory [lindex $line 2] $x $column_bottom R0
+set channel_3 [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $channel}]]
+set x [expr {$core_left + $core_width - $memory_width - double([lindex [track M5] 1]) / $dbu}]
+place_memory [lindex $curve 2] $x $column_bottom R0
+place_memory [lindex $curve 3] $x [expr {$column_bottom + $curve_height}] R0
+
+# Blockages: none in the gap between the backs of lines 0 and 1; the channels stay free of
+# logic in global placement and take the memories' hold buffers later
+create_blockage -region [list [expr {[lindex $gap 0] - $halo}] [expr {$column_bottom - $halo}] \
+  [expr {[lindex $gap 1] + $halo}] $core_top]
+foreach span [list $channel_1 $channel_2 $channel_3] {
+  create_blockage -soft -region [list [lindex $span 0] $column_bottom [lindex $span 1] $core_top]
+}
+
+# Taps, and rows cut around the memories
+tapcell -distance $env(FLOW_TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Ports on the south edge, which faces the spine. Chain k of the scan stage fills the k-th
+# quarter of the engine from the west and starts and ends at its south edge, so its ports go there.
+for {set chain 0} {$chain < 4} {incr chain} {
+  set quarter [list [expr {$core_left + $chain * $core_width / 4}] [expr {$core_left + ($chain + 1) * $core_width / 4}]]
+  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+    -region [format "bottom:%.3f-%.3f" {*}$quarter]
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
+  -exclude left:* -exclude right:* -exclude top:*
+
+report_stage floorplan
+write_db $env(FLOW_OUT).odb
+write_def $env(FLOW_OUT).def
