@@ -333,10 +333,13 @@ never accepts a transfer while the logic behind it is in reset, so each ready
 and valid output falls with its reset synchronizer's output, at once and
 without waiting for a clock edge.
 
-Each engine has four scan chains and the top has 16. Top chain ``k`` passes
-through a share of the top's flops and then chains ``2 * (k mod 2)`` and
-``2 * (k mod 2) + 1`` of engine ``k / 2``. A lockup latch sits where a chain
-passes from the top's clock tree to an engine's.
+Each engine has four scan chains and the top has 16. Top chain ``k`` starts
+on half of its share of the top's flops, passes through chains
+``2 * (k mod 2)`` and ``2 * (k mod 2) + 1`` of engine ``k / 2``, and ends on
+the other half. A lockup latch sits at each of the two places where a chain
+passes between the top's clock tree and an engine's. The scan pins are in the
+middle of the south edge, up to 400 um from an engine, so beginning and ending
+every chain on top flops keeps the scan port paths short.
 
 Floorplan
 ---------
