@@ -140,7 +140,7 @@ Error line
 
 The last row of a row group passes its errors to the first row of the next
 group through the error line. For every column it holds ``E`` of the next
-row, 8 bits for each ink. That error spans -1,024 to 1,024, so it is stored
+row, 8 bits for each ink. That error spans -1,024 to 1,025, so it is stored
 in steps of 8. Each column's value is rounded once, and the remainder of each
 column is added to the next column's before it is rounded::
 
@@ -163,10 +163,10 @@ hardware carries, taken from the definitions above.
 Quantity                    Range               Carried as
 ==========================  ==================  ===========================
 ``a``                       0 to 4,095          12 bits unsigned
-``E`` within a group        -1,024 to 1,024     12 bits signed
+``E`` within a group        -1,024 to 1,025     12 bits signed
 ``E`` from the error line   -1,024 to 1,016     8 bits signed, times 8
 ``h``                       -1,024 to 1,023     11 bits signed
-``x``                       -2,048 to 6,142     14 bits signed
+``x``                       -2,048 to 6,143     14 bits signed
 ``r``                       -2,048 to 2,047     12 bits signed, saturated
 ``T - a - E``               clamped             12 bits signed (see below)
 ``a - V + E``               clamped             13 bits signed (see below)
@@ -282,10 +282,10 @@ is 4 modulo 8. Reads and writes thus fall on different tokens of each
 eight-column frame, and the single port never gets two requests in one cycle.
 Because ``S`` is a multiple of 8, the phases hold across row-group boundaries.
 
-A word is written about 25 tokens after the first row of the same group has
-read it, and the first row of the next group reads it ``S`` tokens after that
-read. At the least width of 64 columns the write is still about 30 tokens
-ahead of that read. 64 is the least width.
+A word is written 28 tokens after the first row of the same group has read
+it, and the first row of the next group reads it ``S`` tokens after that
+read. At the least width of 64 columns the write is still 36 tokens ahead of
+that read. 64 is the least width.
 
 Two lanes
 ~~~~~~~~~

@@ -1,0 +1,68 @@
+// Shares of the upper row's residuals for one row below
+//
+// The upper lane keeps its last four residuals in token order. We count how
+// many upper-row items of earlier tokens are still between the consumer and
+// the loop, and pick the residuals of tokens t-3 and t-4 for the prep stage
+// and of token t-2 for the last-diagonal stage, so the choice holds for any
+// spacing of tokens. Shares that would cross the strip's edge are dropped.
+module error_forward #(
+  parameter int unsigned UPPER_SLOT = 0,
+  // The upper row's item of the same token runs one stage ahead
+  parameter bit LEAD = 1'b0,
+  // Consumer is the error line, one stage after the loop
+  parameter bit LINE = 1'b0
+) (
+  input  logic [3:0][1:0][11:0] residual,
+  input  logic                  last_valid,
+  input  logic                  last_slot,
+  input  logic                  loop_valid,
+  input  logic                  loop_slot,
+  input  logic                  mask_left,
+  input  logic                  mask_right,
+  output logic [1:0][11:0]      partial,
+  output logic [1:0][9:0]       last
+);
+
+  // ceil(r / 2), the half that goes down
+  function automatic logic [11:0] downward(input logic [11:0] r);
+    return 12'(({r[11], r} + 13'd1) >> 1);
+  endfunction
+
+  // floor(ceil(r / 2) / 4), which is floor((r + 1) / 8)
+  function automatic logic [9:0] diagonal(input logic [11:0] r);
+    return 10'(({r[11], r} + 13'd1) >> 3);
+  endfunction
+
+  logic       upper_last;
+  logic       upper_loop;
+  logic [1:0] ahead_prep;
+  logic       ahead_last;
+  logic [1:0] pick_straight;
+  logic [1:0] pick_left;
+  logic [1:0] pick_right;
+
+  // Upper-row items of earlier tokens still ahead of the consumer
+  assign upper_last = last_valid && last_slot == 1'(UPPER_SLOT);
+  assign upper_loop = loop_valid && loop_slot == 1'(UPPER_SLOT);
+  assign ahead_prep = LINE ? 2'd1 : {1'b0, upper_last && !LEAD} + {1'b0, upper_loop};
+  assign ahead_last = LINE ? 1'b1 : upper_loop && !LEAD;
+
+  assign pick_straight = 2'd2 - ahead_prep;
+  assign pick_left = 2'd3 - ahead_prep;
+  assign pick_right = 2'd1 - {1'b0, ahead_last};
+
+  // Diagonal is floor(down / 4) and straight is down - 2 * diagonal
+  for (genvar ink = 0; ink < 2; ink++) begin : g_ink
+    logic [11:0] down;
+    logic [10:0] straight;
+    logic [9:0]  left;
+
+    assign down = downward(residual[pick_straight][ink]);
+    assign straight = {down[11:2], 1'b0} + {9'd0, down[1:0]};
+    assign left = mask_left ? 10'd0 : diagonal(residual[pick_left][ink]);
+
+    assign partial[ink] = {straight[10], straight} + {{2{left[9]}}, left};
+    assign last[ink] = mask_right ? 10'd0 : diagonal(residual[pick_right][ink]);
+  end
+
+endmodule
