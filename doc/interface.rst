@@ -242,7 +242,9 @@ both low                   ``axi_clk`` is held low while both are low.
 =========================  ==================================================================
 
 The divider keeps running through either reset alone. When both resets are
-low, ``axi_clk`` stops low. After the first of them is released,
+low, ``axi_clk`` stops low, so the register domain keeps its power-up state
+until its reset has acted on the first edges of ``axi_clk``. The core domain
+takes no request from the register domain until then. After the first of them is released,
 ``axi_clk`` rises on the fourth rising edge of ``clk`` and on every second
 edge after that.
 

@@ -79,8 +79,19 @@ module engine_control #(
     end
   end
 
+  // Assertions hold once the reset has been seen at two edges in a row, since the
+  // state before it, the top's included, is arbitrary
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The error-line phases rest on these widths
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && cfg_addr == 5'd0) || (cfg_data[2:0] == 3'd0 && cfg_data[12:0] >= 13'(ink_split_pkg::MIN_WIDTH) && cfg_data[12:0] <= 13'(ink_split_pkg::MAX_WIDTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(cfg_valid && cfg_addr == 5'd0) || (cfg_data[2:0] == 3'd0 && cfg_data[12:0] >= 13'(ink_split_pkg::MIN_WIDTH) && cfg_data[12:0] <= 13'(ink_split_pkg::MAX_WIDTH)));
 
   assign last_word = width_last[12:3];
 

@@ -41,8 +41,19 @@ module error_line (
   assign write_request = bottom_live && bottom_column[2:0] == 3'd3 && !(bottom_first_group && bottom_column[12:3] == 10'd0);
   assign write_word = bottom_column[12:3] == 10'd0 ? last_word : bottom_column[12:3] - 10'd1;
 
+  // Assertions hold once the reset has been seen at two edges in a row, since the
+  // state before it, the top's included, is arbitrary
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Both phases share one request pipeline
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_request && write_request));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(read_request && write_request));
 
   // Request pipeline to stage 5
   logic [REQUEST_DELAY-1:0]       pipe_read;

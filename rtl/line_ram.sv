@@ -18,7 +18,18 @@ module line_ram (
     .rd_out  (read_data)
   );
 
+  // Assertions hold once the reset has been seen at two edges in a row, since the
+  // state before it, the top's included, is arbitrary
+  logic reset_seen = 1'b0;
+  logic checking = 1'b0;
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Single port: the read and write phases must never meet
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && write_enable));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !(read_enable && write_enable));
 
 endmodule

@@ -79,8 +79,19 @@ module strip_engine #(
       end
     end
 
+    // Assertions hold once the reset has been seen at two edges in a row, since the
+    // state before it, the top's included, is arbitrary
+    logic reset_seen = 1'b0;
+    logic checking = 1'b0;
+    always_ff @(posedge clk) begin
+      reset_seen <= !rst_n;
+      if (!rst_n && reset_seen) begin
+        checking <= 1'b1;
+      end
+    end
+
     // Two lanes take a token every second cycle at most
-    assert property (@(posedge clk) disable iff (!rst_n) !(px_valid && in_valid));
+    assert property (@(posedge clk) disable iff (!rst_n || !checking) !(px_valid && in_valid));
   end else begin : g_single
     assign follow_valid = 1'b0;
   end

@@ -1,0 +1,102 @@
+// Clock divider and resets of both domains. The register clock is clk gated by
+// an enable that toggles every cycle, so it rises on every second edge of clk.
+// A third synchronizer sees the two resets together and holds the divider, with
+// reg_clk low, while both are asserted, which gives the divider a fixed phase
+// when the first of them is released. Each domain's synchronizer output is
+// passed on at once for its ready and valid ports and registered for its logic.
+module clock_reset
+  import ink_split_pkg::*;
+(
+  input  logic               clk,
+  input  logic               core_rst_n,
+  input  logic               reg_rst_n,
+  input  logic               test_mode,
+
+  output logic               reg_clk,
+
+  // Core domain
+  output logic               core_rst_sync_n,
+  output logic               core_reset_n,
+  output logic [ENGINES-1:0] engine_rst_n,
+
+  // Register domain
+  output logic               reg_rst_sync_n,
+  output logic               reg_reset_n,
+  output logic               core_reset_seen,
+  output logic               reg_running
+);
+
+  logic either_rst_n;
+  logic divider_run_n;
+  logic divider_phase;
+  logic divider_enable;
+  logic core_running;
+
+  // Divider hold
+  assign either_rst_n = core_rst_n | reg_rst_n;
+
+  reset_sync u_divider_reset_sync (
+    .clk(clk),
+    .rst_n(either_rst_n),
+    .sync_rst_n(divider_run_n)
+  );
+
+  // Divider
+  // The phase flop is cleared while the divider is held and in test mode, so
+  // the first gated edge comes on the second clk edge after either ends.
+  always_ff @(posedge clk) begin
+    divider_phase <= divider_run_n & ~test_mode & ~divider_phase;
+  end
+
+  assign divider_enable = divider_phase & divider_run_n;
+
+  clock_gate u_reg_clock_gate (
+    .clk(clk),
+    .enable(divider_enable),
+    .test_enable(test_mode),
+    .gated_clk(reg_clk)
+  );
+
+  // Core reset
+  reset_sync u_core_reset_sync (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .sync_rst_n(core_rst_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    core_reset_n <= core_rst_sync_n;
+    engine_rst_n <= {ENGINES{core_reset_n}};
+  end
+
+  // Register reset
+  reset_sync u_reg_reset_sync (
+    .clk(reg_clk),
+    .rst_n(reg_rst_n),
+    .sync_rst_n(reg_rst_sync_n)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    reg_reset_n <= reg_rst_sync_n;
+  end
+
+  // Core reset as the register domain sees it
+  sync_bit u_core_reset_sync_bit (
+    .clk(reg_clk),
+    .async_in(core_rst_sync_n),
+    .sync_out(core_running)
+  );
+
+  assign core_reset_seen = ~core_running;
+
+  // Register reset as the core domain sees it
+  // While both resets are asserted reg_clk stops, so the register domain keeps its
+  // power-up state until its reset has acted on reg_clk edges. The core domain takes
+  // no request from it before then.
+  sync_bit u_reg_reset_sync_bit (
+    .clk(clk),
+    .async_in(reg_rst_sync_n),
+    .sync_out(reg_running)
+  );
+
+endmodule
