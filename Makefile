@@ -159,7 +159,7 @@ $(VIEWS)/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/stamps/views
 	$(call pnr,$(ENGINE),$(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb,$(VIEWS)/$(ENGINE)_$*,$(call cell_libs,$(CORNER.$*)) $(MEMORY_LIBS),flow/views.tcl,FLOW_CORNER=$*)
 
 # Checks and benches of the project, kept beside the flow
--include checks/floorplan.mk tests/bench.mk
+-include checks/floorplan.mk tests/bench.mk tools/sim.mk ci.mk
 
 clean-flow:
 	rm -rf $(BUILD)/$(ENGINE) $(BUILD)/$(TOP) $(BUILD)/dfm

@@ -1,0 +1,20 @@
+# Continuous integration, the README's test command: sign-off of the sources and the bench,
+# the flow at full size, the early sign-off of each placed level and the floorplan check
+
+SIGNOFF_OUT = build/signoff
+CI_STAGE ?= 5_place
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early check-floorplan check-floorplan-fails
+
+ci-function:
+	signoff run signoff/strip_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_strip_engine
+	signoff run signoff/ink_split.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function_ink_split
+
+ci-flow:
+	$(MAKE) all
+
+ci-early: ci-flow
+	signoff run signoff/strip_engine.toml --early $(BUILD)/strip_engine/$(CI_STAGE).def --out $(SIGNOFF_OUT)/ci_early_strip_engine
+	signoff run signoff/ink_split.toml --early $(BUILD)/ink_split/$(CI_STAGE).def --out $(SIGNOFF_OUT)/ci_early_ink_split
