@@ -2,10 +2,13 @@ include = "signoff/ink_split.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "reg_clk"]]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/ink_split/1_synth.v"
-def = "build/flow/ink_split/5_place.def"
-gds = "build/flow/ink_split/final.gds"
+synth = "$flow/ink_split/1_synth.v"
+def = "$flow/ink_split/final.def"
+gds = "$flow/ink_split/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,12 +28,19 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "strip_engine"
-lef = "build/flow/strip_engine/views/strip_engine.lef"
-gds = "build/flow/strip_engine/final.gds"
-lib = { slow = "build/flow/strip_engine/views/strip_engine_ss.lib", typical = "build/flow/strip_engine/views/strip_engine_tt.lib", fast = "build/flow/strip_engine/views/strip_engine_ff.lib" }
+lef = "$flow/strip_engine/views/strip_engine.lef"
+gds = "$flow/strip_engine/final.gds"
+lib = { slow = "$flow/strip_engine/views/strip_engine_ss.lib", typical = "$flow/strip_engine/views/strip_engine_tt.lib", fast = "$flow/strip_engine/views/strip_engine_ff.lib" }
 
 # Both resets enter asynchronously and pass their own synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "outside reset pins, asserted asynchronously and released through two-flop synchronizers"
+
+# Scan chains and their lockup latches are stitched after the floorplan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and lockup latches are added after the floorplan and stitched by location after a first placement"

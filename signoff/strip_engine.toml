@@ -1,10 +1,13 @@
 include = "signoff/strip_engine.limits.toml"
 design = "designs/strip_engine.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/strip_engine/1_synth.v"
-def = "build/flow/strip_engine/5_place.def"
-gds = "build/flow/strip_engine/final.gds"
+synth = "$flow/strip_engine/1_synth.v"
+def = "$flow/strip_engine/final.def"
+gds = "$flow/strip_engine/final.gds"
 
 [[mode]]
 name = "func"
@@ -45,3 +48,21 @@ output_pct = [0.0, 35.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Scan chains are stitched after the floorplan, so the netlist has them and the RTL does not
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after a first placement"
+
+# Inputs with no function in the engine
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[28]", "cfg_data[29]", "cfg_data[30]"]
+reason = "bits 30 to 28 of a ladder volume word are reserved, and the settings bus carries the register's whole word"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine has no clock gate or reset bypass, so test mode changes nothing inside it; the port stays for the chip's test wiring"
