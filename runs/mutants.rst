@@ -58,3 +58,34 @@ Five survivors remain. No test at the ports can show them.
      settings address (engine control)           word, so it holds the right value before any
                                                  pixel enters.
 ===  ==========================================  ==============================================
+
+Engine level
+------------
+
+The engine's own draw (``strip_engine_r1``) caught 24 of 30 over all modules,
+below the bar of 26. Run ``extremes`` then got pages with volumes near 4,095
+taken on negative demand, where a sum without its lower clamp wraps from
+-2,048 to 2,047, and exact readout pages with slopes up to the full 16-bit
+range. Run ``mut_engine2`` then caught 26 of 30 over all modules and 18 of 20
+in control logic. ``mut_top2`` repeated the top's figures (29 and 16).
+
+The six engine survivors do not change the ports.
+
+===  ==========================================  ==============================================
+#    Mutant                                      Why no test catches it
+===  ==========================================  ==============================================
+16   a sum bit of the interpolator's last adder  The bit equals the full sum's bit, and no carry
+     stuck at 1                                  reaches the rounding point. A solver proof
+                                                 shows the amount unchanged for every input.
+19   bit 0 of a constant of the interpolator     The flip stays below the rounding point
+     inverted                                    (4,096). Same proof.
+18   a Booth digit's sign stuck at 0             It turns a zero digit into minus zero, so the
+                                                 product is the same. The solver timed out
+                                                 after 10 minutes, so this rests on the algebra.
+7    curve memory chip enable always on          Idle reads reach ``crv_rdata`` only after the
+                                                 cycle in which the register block takes it.
+104  reset of a lane's valid flag removed        The engine's reset lasts at least two cycles,
+                                                 and the flag takes a cleared value by then.
+105  reset of the error line's request pipe      The pipe empties before any page can start, and
+     removed                                     real data overwrites what a stray write leaves.
+===  ==========================================  ==============================================
