@@ -48,9 +48,9 @@ CONSTRAINTS.$(ENGINE) = $(wildcard $(dir $(firstword $(SDC.$(ENGINE))))*.sdc)
 RTL.$(TOP) = $(call json,$(TOP),files)
 RTL.$(ENGINE) = $(call json,$(ENGINE),files)
 
-# Engine views for the top, from the placed engine unless ENGINE_VIEWS_FROM names an earlier stage
+# Engine views for the top, from the routed engine unless ENGINE_VIEWS_FROM names an earlier stage
 VIEWS = $(BUILD)/$(ENGINE)/views
-ENGINE_VIEWS_FROM ?= 5_place
+ENGINE_VIEWS_FROM ?= final
 ENGINE_LEF = $(VIEWS)/$(ENGINE).lef
 ENGINE_LIBS = $(VIEWS)/$(ENGINE)_ss.lib $(VIEWS)/$(ENGINE)_tt.lib $(VIEWS)/$(ENGINE)_ff.lib
 CORNER.ss = SS
@@ -65,22 +65,46 @@ LIBS.$(TOP) = $(call cell_libs,SS) $(VIEWS)/$(ENGINE)_ss.lib $(MEMORY_LIBS)
 VIEWS_NEEDED.$(ENGINE) =
 VIEWS_NEEDED.$(TOP) = $(ENGINE_LEF) $(VIEWS)/$(ENGINE)_ss.lib
 
+# From the clock tree on, timing is repaired at the slow and the fast corner together
+LIBS_SS.$(ENGINE) = $(LIBS.$(ENGINE))
+LIBS_SS.$(TOP) = $(LIBS.$(TOP))
+LIBS_FF.$(ENGINE) = $(call cell_libs,FF) $(MEMORY_LIBS)
+LIBS_FF.$(TOP) = $(call cell_libs,FF) $(VIEWS)/$(ENGINE)_ff.lib $(MEMORY_LIBS)
+BACK_VIEWS_NEEDED.$(ENGINE) =
+BACK_VIEWS_NEEDED.$(TOP) = $(ENGINE_VIEWS)
+
+# Fill of every threshold flavour, since the rows take the flavour of their cells
+FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Layout files for KLayout's Python module: the kit's layer map, the cells' GDS and, at the top,
+# the engine's
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH = $(PLATFORM)/KLayout/asap7.lyt
+KLAYOUT_PROPERTIES = $(PLATFORM)/KLayout/asap7.lyp
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS.$(ENGINE) = $(CELL_GDS)
+GDS.$(TOP) = $(CELL_GDS) $(BUILD)/$(ENGINE)/final.gds
+
 # Settings of each level; every LEVEL_NAME there reaches the scripts as FLOW_NAME
 include $(LEVELS:%=flow/%.mk)
 settings = $(foreach name,$(filter $(1)_%,$(.VARIABLES)),FLOW_$(patsubst $(1)_%,%,$(name))="$($(name))")
 
-STAGES = synth floorplan pdn scan place
+STAGES = synth floorplan pdn scan place cts route eco gds
 
 .PHONY: all views $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%)) clean-flow FORCE
 all: $(LEVELS) views
-$(ENGINE): $(BUILD)/$(ENGINE)/5_place.odb
-$(TOP): $(BUILD)/$(TOP)/5_place.odb
+$(ENGINE): $(BUILD)/$(ENGINE)/final.gds $(BUILD)/$(ENGINE)/final.png
+$(TOP): $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/final.png
 views: $(ENGINE_VIEWS)
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-pdn: $(BUILD)/$(level)/3_pdn.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-scan: $(BUILD)/$(level)/4_scan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/5_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: $(BUILD)/$(level)/6_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: $(BUILD)/$(level)/7_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: $(BUILD)/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-gds: $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.png))
 
 # A stamp holds the digest of a stage's inputs and is rewritten only when that digest changes,
 # so that a stage is redone for new content and never for a new date.
@@ -149,17 +173,55 @@ $(BUILD)/%/stamps/place: flow/place.tcl flow/load.tcl flow/report.tcl flow/$$*.m
 $(BUILD)/%/5_place.odb: $(BUILD)/%/stamps/place
 	$(call pnr,$*,$(@D)/4_scan.odb,$(@D)/5_place,,flow/place.tcl)
 
+# Clock tree, route and ECO, with the libraries of both corners; the ECO stage writes the final
+# database, DEF and netlist
+back_settings = FLOW_LIBS_SS="$(LIBS_SS.$(1))" FLOW_LIBS_FF="$(LIBS_FF.$(1))" FLOW_FILL_CELLS="$(FILL_CELLS)"
+BACK_INPUTS = flow/corners.tcl flow/figures.tcl flow/load.tcl flow/report.tcl
+
+$(BUILD)/%/stamps/cts: flow/cts.tcl $(BACK_INPUTS) flow/$$*.mk $(BUILD)/%/5_place.odb \
+		$$(CONSTRAINTS.$$*) $$(BACK_VIEWS_NEEDED.$$*) $(BUILD)/dfm/%.tcl FORCE
+	$(stamp)
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/stamps/cts
+	$(call pnr,$*,$(@D)/5_place.odb,$(@D)/6_cts,,flow/cts.tcl,$(call back_settings,$*))
+
+$(BUILD)/%/stamps/route: flow/route.tcl $(BACK_INPUTS) flow/$$*.mk $(BUILD)/%/6_cts.odb \
+		$$(CONSTRAINTS.$$*) $$(BACK_VIEWS_NEEDED.$$*) $(BUILD)/dfm/%.tcl FORCE
+	$(stamp)
+$(BUILD)/%/7_route.odb: $(BUILD)/%/stamps/route
+	$(call pnr,$*,$(@D)/6_cts.odb,$(@D)/7_route,,flow/route.tcl,$(call back_settings,$*))
+
+$(BUILD)/%/stamps/eco: flow/eco.tcl $(BACK_INPUTS) flow/$$*.mk $(BUILD)/%/7_route.odb \
+		$$(CONSTRAINTS.$$*) $$(BACK_VIEWS_NEEDED.$$*) $(BUILD)/dfm/%.tcl FORCE
+	$(stamp)
+$(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
+	$(call pnr,$*,$(@D)/7_route.odb,$(@D)/final,,flow/eco.tcl,$(call back_settings,$*))
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+# GDS: the final DEF streamed with the kit's layer map, cells kept as instances and filled from
+# their GDS; memories have no GDS in the kit and stay empty cells. A picture of it beside.
+$(BUILD)/%/final.gds: flow/gds.py $(BUILD)/%/final.def $$(LEFS.$$*) $$(GDS.$$*) $(KLAYOUT_TECH)
+	$(PYTHON) flow/gds.py --def $(@D)/final.def --tech $(KLAYOUT_TECH) --lefs $(LEFS.$*) \
+		--gds $(GDS.$*) --empty $(MEMORIES) --out $@ > $(@D)/logs/final_gds.log 2>&1 \
+		|| { tail -20 $(@D)/logs/final_gds.log; false; }
+$(BUILD)/%/final.png: flow/picture.py $(BUILD)/%/final.gds $(KLAYOUT_PROPERTIES)
+	$(PYTHON) flow/picture.py --gds $(@D)/final.gds --properties $(KLAYOUT_PROPERTIES) --out $@ \
+		> $(@D)/logs/final_png.log 2>&1 || { tail -20 $(@D)/logs/final_png.log; false; }
+
 # Engine views for the top: the abstract, and Liberty written with one corner loaded at a time
+$(BUILD)/$(ENGINE)/stamps/views: STAMP_WORDS += $(ENGINE_VIEWS_FROM)
 $(BUILD)/$(ENGINE)/stamps/views: flow/views.tcl flow/load.tcl flow/$(ENGINE).mk $(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb \
 		$(CONSTRAINTS.$(ENGINE)) $(BUILD)/dfm/$(ENGINE).tcl FORCE
 	$(stamp)
 $(ENGINE_LEF): $(BUILD)/$(ENGINE)/stamps/views
 	$(call pnr,$(ENGINE),$(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb,$(VIEWS)/$(ENGINE),,flow/views.tcl)
 $(VIEWS)/$(ENGINE)_%.lib: $(BUILD)/$(ENGINE)/stamps/views
-	$(call pnr,$(ENGINE),$(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb,$(VIEWS)/$(ENGINE)_$*,$(call cell_libs,$(CORNER.$*)) $(MEMORY_LIBS),flow/views.tcl,FLOW_CORNER=$*)
+	$(call pnr,$(ENGINE),$(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb,$(VIEWS)/$(ENGINE)_$*,$(call cell_libs,$(CORNER.$*)) $(MEMORY_LIBS),flow/views.tcl,FLOW_CORNER=$* FLOW_CLOCK_TREE_BUILT=$(TREE_BUILT))
+TREE_BUILT = $(if $(filter 1_synth 2_floorplan 3_pdn 4_scan 5_place,$(ENGINE_VIEWS_FROM)),0,1)
 
 # Checks and benches of the project, kept beside the flow
--include checks/floorplan.mk tests/bench.mk tools/sim.mk ci.mk
+-include checks/floorplan.mk tests/bench.mk tools/sim.mk
+-include checks/scan_shift.mk checks/four_state.mk checks/slvt.mk tools/checks.mk
+-include ci.mk
 
 clean-flow:
 	rm -rf $(BUILD)/$(ENGINE) $(BUILD)/$(TOP) $(BUILD)/dfm

@@ -8,11 +8,28 @@ ink_split_CORE_MARGIN = 1.08
 ink_split_MACRO_HALO = 2.0
 ink_split_TAP_DISTANCE = 25
 
-# Power grid: M6 and M7 straps in groups of free tracks, a group of each net every so many tracks
+# Power grid: M6 and M7 straps on the free tracks between kept ones, a group of each net every
+# so many tracks (a multiple of the kept tracks' step); V5 cut pitch across an M5 strap (um)
 ink_split_M6_STRAP_TRACKS = 40
 ink_split_M7_STRAP_TRACKS = 32
 ink_split_M5_STRAP_PITCH = 4.32
+ink_split_V5_CUT_PITCH = 0.058
 
 # Placement; SLVT cells at most this share in percent, at each level
 ink_split_SLVT_SHARE = 28
 ink_split_PLACE_DENSITY = 0.6
+
+# Clock tree, route and ECO: slack kept in hand at both corners (ps), global-route capacity held
+# back on the signal layers, slew limit kept in hand (percent), longest unbuffered wire ahead of
+# routing (um, 0 for none), most ECO rounds, and whether limits are repaired again on the routes
+ink_split_SETUP_MARGIN = 10
+ink_split_HOLD_MARGIN = 10
+ink_split_ROUTE_ADJUSTMENT = 0.25
+ink_split_SLEW_MARGIN = 20
+ink_split_MAX_WIRE_LENGTH = 150
+ink_split_ECO_ROUNDS = 3
+
+# Not at the top: on the routes, the router's repair of limits also buffers thousands of nets
+# into and over the engines for sharper edges, which no limit asks for, and the spine is then
+# left with routing violations
+ink_split_ROUTED_LIMITS = 0

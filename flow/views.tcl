@@ -26,10 +26,29 @@ foreach sdc [glob [file dirname [lindex $env(FLOW_SDC) 0]]/*.sdc] {
   close $source
   close $target
 }
+
+# Behind the clock tree the budgets count from its mean arrival and the clock is propagated, so
+# that the model carries the tree's latency; a routed database is extracted
+set ::clock_tree_built $env(FLOW_CLOCK_TREE_BUILT)
 foreach sdc $env(FLOW_SDC) {
   read_sdc $copy/[file tail $sdc]
 }
 source $env(FLOW_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set_extraction_rules_file $env(FLOW_PLATFORM)/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $env(FLOW_LEVEL)_$env(FLOW_CORNER) $env(FLOW_OUT).lib

@@ -1,0 +1,135 @@
+# Clock tree, then timing repaired at the slow and the fast corner against port budgets that
+# count from the tree
+
+source flow/corners.tcl
+source flow/report.tcl
+source flow/figures.tcl
+
+# The memories' clock pins come off the clock while the tree is built and hang on the register
+# tree afterwards. Left on, they get a tree of their own that is clocked apart from the flops.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match fakeram* [[$inst getMaster] getName]]} {
+    set term [$inst findITerm clk]
+    lappend memory_clocks $term
+    $term disconnect
+  }
+}
+
+clock_tree_synthesis
+
+# Leaf nets: clock nets that reach register clock pins, by the place of their driver
+proc leaf_nets {} {
+  global block
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[[$term getInst] isBlock] == 0 && [[$term getMTerm] getSigType] eq "CLOCK"} {
+        incr sinks
+      }
+    }
+    if {$driver ne "" && $sinks > 0} {
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  return $leaves
+}
+
+# Each memory gets a buffer of its own beside its clock pin, driven by the net that drives the
+# leaf buffer nearest to the pin, so that it is clocked about when the flops around it are
+set leaves [leaf_nets]
+set index 0
+foreach term $memory_clocks {
+  lassign [$term getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $leaf_net
+    }
+  }
+  if {[set leaf_buffer [[$chosen getFirstOutput] getInst]] eq "NULL"} {
+    error "leaf net [$chosen getName] has no driver"
+  }
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal]} {
+      set parent [$input getNet]
+    }
+  }
+  $term connect $parent
+  set memory [$term getInst]
+  set box [$memory getBBox]
+  set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -2.0 : 2.0}]
+  set pin [get_pins -of_objects [get_cells [$memory getName]] -filter "name == clk"]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pin \
+    -location [list [expr {double($x) / $dbu + $side}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_memory_$index -net_name clknet_memory_$index
+  puts [format "%s clock from %s beside leaf %s" [$memory getName] [$parent getName] [$leaf_buffer getName]]
+  incr index
+}
+
+# Port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+foreach sdc $env(FLOW_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_figures cts_built
+
+# Every input port but the clocks drives a buffer alone. Repair ahead of the tree can leave a
+# port driving logic directly (core_rst_n at the top); such a port gets a buffer of its own,
+# which the later steps keep.
+foreach port [all_inputs] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads [$net getITerms]
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && ![$master isBlock] && [string match BUF* [$master getName]]} {
+    continue
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name port_buffer_[get_name $port] -net_name port_net_[get_name $port]]
+  set_dont_touch $buffer
+  puts "port [get_name $port]: buffer added ahead of [llength $loads] loads"
+}
+
+# Limits with the slew margin kept in hand for the routes to come. Wires longer than
+# MAX_WIRE_LENGTH get buffers too: on placement estimates the top's test_mode net to the eight
+# engines met the slew limit, and its routes then broke it by twice.
+repair_design -slew_margin $env(FLOW_SLEW_MARGIN) -max_wire_length $env(FLOW_MAX_WIRE_LENGTH) \
+  {*}$env(FLOW_REPAIR_DESIGN)
+
+# Setup at both corners first without SLVT, then with it where paths still miss, and hold with a
+# margin
+set slvt [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt
+repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN)
+if {[worst_slack -max] < 0} {
+  unset_dont_use $slvt
+  set_dont_use $env(FLOW_DONT_USE)
+  repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN)
+}
+repair_timing -hold -hold_margin $env(FLOW_HOLD_MARGIN)
+
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_figures cts
+report_checks -path_delay max -corner ss -group_path_count 20 -format end > $env(FLOW_REPORTS)/cts_ends.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -format end >> $env(FLOW_REPORTS)/cts_ends.rpt
+write_db $env(FLOW_OUT).odb
+write_def $env(FLOW_OUT).def

@@ -1,0 +1,65 @@
+# Timing ECO on the routed database: parasitics extracted, then rounds of repair of limits,
+# setup and hold at both corners. Cells that a round adds or resizes are placed, their nets
+# routed again and the rows filled; a clean database passes through unchanged.
+
+set ::clock_tree_built 1
+source flow/corners.tcl
+source flow/report.tcl
+source flow/figures.tcl
+set_propagated_clock [all_clocks]
+
+set_extraction_rules_file $env(FLOW_PLATFORM)/rcx_patterns.rules
+extract_parasitics -for_timing
+file delete {*}[glob -nocomplain $env(FLOW_REPORTS)/eco_round_*]
+report_figures eco_before
+
+# The cells and their masters, to tell whether the round changed anything
+proc cell_masters {} {
+  global block
+  set masters {}
+  foreach inst [$block getInsts] {
+    lappend masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return [lsort -stride 2 $masters]
+}
+
+# A round aims at misses only, since the margins were kept in hand before routing: a hold
+# margin just under 0 keeps it from padding ends that meet hold narrowly. Where ROUTED_LIMITS is
+# set, limits are repaired too, with the slew margin, because the router can lead a new net round
+# the memories. Rounds go on while they change cells, up to ECO_ROUNDS.
+lassign [split $dfm_signal_layers -] bottom top
+set rounds 0
+set changed 1
+while {$changed && $rounds < $env(FLOW_ECO_ROUNDS)} {
+  remove_fillers
+  set before [cell_masters]
+  global_route -start_incremental
+  if {$env(FLOW_ROUTED_LIMITS)} {
+    repair_design -slew_margin $env(FLOW_SLEW_MARGIN) {*}$env(FLOW_REPAIR_DESIGN)
+  }
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin -0.1
+  set changed [expr {[cell_masters] ne $before}]
+  if {$changed} {
+    detailed_placement
+  }
+  global_route -end_incremental
+  if {$changed} {
+    incr rounds
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $env(FLOW_REPORTS)/eco_drc.rpt
+    extract_parasitics -for_timing
+    report_figures eco_round_$rounds [list "router violations [detailed_route_num_drvs]"]
+  }
+  filler_placement $env(FLOW_FILL_CELLS)
+  global_connect
+}
+check_placement
+
+set result [expr {$rounds > 0 ? "$rounds rounds that changed cells, router violations [detailed_route_num_drvs]" : "nothing to change"}]
+report_figures eco [list "repair: $result"]
+report_checks -path_delay max -corner ss -group_path_count 20 -format end > $env(FLOW_REPORTS)/eco_ends.rpt
+report_checks -path_delay min -corner ff -group_path_count 20 -format end >> $env(FLOW_REPORTS)/eco_ends.rpt
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 > $env(FLOW_REPORTS)/eco_worst.rpt
+write_db $env(FLOW_OUT).odb
+write_def $env(FLOW_OUT).def
+write_verilog $env(FLOW_OUT).v
