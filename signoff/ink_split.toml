@@ -44,3 +44,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and lockup latches are added after the floorplan and stitched by location after a first placement"
+
+# Lockup latches where a chain passes between the top's clock tree and an engine's
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top chain passes into and out of an engine through a lockup latch, which holds the bit for half a cycle against the skew between the two trees in shift"
