@@ -87,23 +87,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_figures cts_built
 
-# Every input port but the clocks drives a buffer alone. Repair ahead of the tree can leave a
-# port driving logic directly (core_rst_n at the top); such a port gets a buffer of its own,
-# which the later steps keep.
-foreach port [all_inputs] {
+# Every port but the clocks meets a buffer of its own. Repair can leave a port at logic, or
+# take out its buffer later (core_rst_n and drop_ready at the top), so a port that has none gets
+# one, and every port's buffer is kept from here on.
+foreach port [concat [all_inputs] [all_outputs]] {
   set net [[$block findBTerm [get_name $port]] getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
     continue
   }
-  set loads [$net getITerms]
-  set master [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && ![$master isBlock] && [string match BUF* [$master getName]]} {
+  set terms [$net getITerms]
+  if {[llength $terms] == 0} {
+    continue
+  }
+  set master [[[lindex $terms 0] getInst] getMaster]
+  if {[llength $terms] == 1 && ![$master isBlock] && [string match BUF* [$master getName]]} {
+    set_dont_touch [[lindex $terms 0] getInst]
     continue
   }
   set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
     -buffer_name port_buffer_[get_name $port] -net_name port_net_[get_name $port]]
   set_dont_touch $buffer
-  puts "port [get_name $port]: buffer added ahead of [llength $loads] loads"
+  puts "port [get_name $port]: buffer added at [llength $terms] pins"
 }
 
 # Limits with the slew margin kept in hand for the routes to come. Wires longer than

@@ -40,10 +40,10 @@ reason = "outside reset pins, asserted asynchronously and released through two-f
 
 # Scan chains and their lockup latches are stitched after the floorplan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and lockup latches are added after the floorplan and stitched by location after a first placement"
+reason = "scan flops and lockup latches are added after the floorplan and stitched by location after a first placement, so each engine's chain inputs are rewired from the ports to the top's chains"
 
 # Lockup latches where a chain passes between the top's clock tree and an engine's
 [[allow]]
