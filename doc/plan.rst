@@ -359,7 +359,9 @@ The main sizes follow from the pins and the memories.
 - The 514 pixel pins need about 31 um of edge on M4 and M6 together at two
   tracks a pin, which sets the spine's height at 32 um.
 - An engine is about 125 x 165 um. Its real outline comes from its first
-  synthesis at 62% utilization (cells and macros over the core).
+  synthesis at 62% utilization (cells and macros over the core). Run R1 gave
+  a core of 112.86 x 148.77 um, so the top came out at 506.4 x 344.5 um
+  (1.47:1) with the same channels and spine.
 - Four curve memories (42 um each) or two error-line memories (84 um each)
   stacked would be 168 um, more than the engine's height. No column of
   memories is taller than 84 um.
