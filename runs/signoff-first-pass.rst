@@ -89,3 +89,37 @@ IR drop was fed over each level's own block pins (the engine's M5 pins, the
 top's M7 pins), not at points that stand for the chip's grid above the block.
 The engine read 0.43% and the top 1.02% with the engines' power in, 1.45% in
 all against 3%.
+
+Project scripts
+---------------
+
+``make signoff-scripts`` ran on R3's layouts, with the sign-off runs
+``strip_engine`` and ``ink_split`` above for the IR sum.
+
+==================  =======  =============================================================
+Check               Result   Figures
+==================  =======  =============================================================
+floorplan           pass     engine 65.0% placed, columns 84.000 um, pins south;
+                             top 506.41 x 344.52 um, channels 11.99 um, spine 32.13 um
+scan shift          pass     engine 4 chains of 1,088 to 1,089 flops; top 16 chains,
+                             43,242 flops with the engines'
+four-state          pass     every control output known after both resets, RTL and
+                             routed netlists
+SLVT share          pass     engine 4.9%, top 2.0%
+flat timing         FAIL     setup +28.1 ps at SS; hold -13.0 ps at SS and -5.9 ps at FF,
+                             one path, ``scan_in[2]`` to a distributor scan input
+clock tree          pass     core_clk 388 to 461 ps at SS, skew 73.0 ps across the block,
+                             27.6 ps inside an engine, top registers within 51.3 ps of
+                             the engines' mean; reg_clk 434 to 449 ps
+DFM report          FAIL     engine clean; top clock trunk off M6 and M7 on 22 nets
+                             (363 um beyond pin access), padding kept, reserved tracks
+                             empty
+IR sum              pass     VDD 0.43% + 0.96% = 1.38%, VSS 0.37% + 1.02% = 1.39%
+==================  =======  =============================================================
+
+The hold miss is a port path: ``scan_in[2]`` has a minimum input delay of 0
+and reaches a scan input close to the pins. The top alone passes hold
+(+1.6 ps at FF) because it times the engines by their Liberty views, while
+the flat run reads every engine's parasitics. The top's tree runs down to M2
+where a branch turns towards a leaf cluster, and the flow does not hold the
+tree's upper nets to M6 and M7 in the router.
