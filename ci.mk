@@ -11,7 +11,7 @@ ci: ci-function ci-flow ci-early ci-layout check-floorplan check-floorplan-fails
 
 ci-function:
 	signoff run signoff/strip_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_strip_engine
-	signoff run signoff/ink_split.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function_ink_split
+	signoff run signoff/ink_split.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ink_split
 
 ci-flow:
 	$(MAKE) all

@@ -44,6 +44,13 @@ Run                    Layout        Level         Verdict and failed checks
                                                    mutants, bench left out)
 =====================  ============  ============  ========================================================
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 20468c7, after runs R3, ``strip_engine`` and
+``ink_split``: none of their open items lies in the RTL. A later RTL change
+needs a reason from a report, a review or a failing test.
+
 Records
 -------
 
