@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. Each finding below
-comes with the case that fails, and the plan in doc/plan.rst carries the fix.
+comes with the case that fails, and the plan carries the fix.
 The last column names the test or run that covers it. Bench runs are named by
 their ``+test=`` plusarg (tb/ink_split_tb.sv).
 

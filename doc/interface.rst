@@ -2,7 +2,7 @@ Interface of the ink split block
 ================================
 
 This is what the block shows at its ports and in its registers. The function
-behind it is in the plan (doc/plan.rst). All handshakes follow the usual
+behind it is in the plan, Ink split and drop allocator. All handshakes follow the usual
 valid/ready rule: a transfer happens at a rising clock edge where both are
 high, and a valid output, once high, holds its data until it is taken.
 

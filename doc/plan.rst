@@ -15,8 +15,8 @@ halftones 32 pixels a cycle at 1.05 GHz.
 
 This document is the specification of the function and of the structure.
 What is seen at the ports and in the registers is in the interface
-specification (doc/interface.rst), and the review of this plan is in the
-design review table (doc/design_review.rst).
+specification, Interface of the ink split block, and the review of this plan
+is in the design review table.
 
 Names
 -----

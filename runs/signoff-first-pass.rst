@@ -44,7 +44,7 @@ of six rounds.
 
 Earlier, run ``strip_engine_r1`` also failed ``structure`` (unread inputs
 ``cfg_data[30:28]`` and ``test_mode``, now listed with reasons) and
-``mutants`` (24 of 30, answered with better tests, see ``mutants.rst``).
+``mutants`` (24 of 30, answered with better tests, see the record Bench, coverage and mutants).
 
 Top
 ---
