@@ -216,18 +216,18 @@ cycle.
 Engine units (``strip_engine``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===================  ==============================================================
-Unit                 Job
-===================  ==============================================================
-Settings and control local copies of the settings, column and row-group
-                     counters, first-row and drain handling, curve port
-Skew lines           input skew and output de-skew, both counted in tokens
-Split interpolator   curve memory wrapper and interpolation (one a lane)
-Joint allocator      the one-cycle ladder loop and the residual carry (one a lane)
-Error forwarding     shares of each residual for the row below, into the next lane
-Error line           three 256x128 memories, packing and unpacking
-Output packer        drop codes of all rows into the 16-bit drop slot
-===================  ==============================================================
+=====================  ==============================================================
+Unit                   Job
+=====================  ==============================================================
+Settings and control   local copies of the settings, column and row-group
+                       counters, first-row and drain handling, curve port
+Skew lines             input skew and output de-skew, both counted in tokens
+Split interpolator     curve memory wrapper and interpolation (one a lane)
+Joint allocator        the one-cycle ladder loop and the residual carry (one a lane)
+Error forwarding       shares of each residual for the row below, into the next lane
+Error line             three 256x128 memories, packing and unpacking
+Output packer          drop codes of all rows into the 16-bit drop slot
+=====================  ==============================================================
 
 Wavefront
 ~~~~~~~~~

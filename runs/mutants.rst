@@ -41,23 +41,23 @@ to run ``reg_reset``.
 
 Five survivors remain. No test at the ports can show them.
 
-===  ==========================================  ==============================================
-#    Mutant                                      Why no test catches it
-===  ==========================================  ==============================================
-0    page start no longer clears the engine     Engines 1 to 7 are never live when a page
-     live flags (pixel distributor)              starts. Each flag has fallen by the page's last
-                                                 beat, and START is refused until then.
-92   the abandoned-access flag is never cleared  The core answers a curve access 5 cycles after
-     (register block)                            taking it. A new request needs at least a
-                                                 16-cycle reset and three ``axi_clk`` edges.
-100  the column counter loses its reset         Position 0 of every page carries ``px_first``,
-     (engine control)                            which reloads the count before it is used.
-101  bit 14 of a row-group counter stuck at 0   Needs G of 16,385 or more, over a million beats,
-                                                 about 70 s of simulation.
-104  a threshold register written on every      The broadcast always ends with that entry's own
-     settings address (engine control)           word, so it holds the right value before any
-                                                 pixel enters.
-===  ==========================================  ==============================================
+===  ============================================  ==============================================
+#    Mutant                                        Why no test catches it
+===  ============================================  ==============================================
+0    page start no longer clears the engine        Engines 1 to 7 are never live when a page
+     live flags (pixel distributor)                starts. Each flag has fallen by the page's last
+                                                   beat, and START is refused until then.
+92   the abandoned-access flag is never cleared    The core answers a curve access 5 cycles after
+     (register block)                              taking it. A new request needs at least a
+                                                   16-cycle reset and three ``axi_clk`` edges.
+100  the column counter loses its reset            Position 0 of every page carries ``px_first``,
+     (engine control)                              which reloads the count before it is used.
+101  bit 14 of a row-group counter stuck at 0      Needs G of 16,385 or more, over a million beats,
+                                                   about 70 s of simulation.
+104  a threshold register written on every         The broadcast always ends with that entry's own
+     settings address (engine control)             word, so it holds the right value before any
+                                                   pixel enters.
+===  ============================================  ==============================================
 
 Engine level
 ------------
@@ -71,21 +71,21 @@ in control logic. ``mut_top2`` repeated the top's figures (29 and 16).
 
 The six engine survivors do not change the ports.
 
-===  ==========================================  ==============================================
-#    Mutant                                      Why no test catches it
-===  ==========================================  ==============================================
-16   a sum bit of the interpolator's last adder  The bit equals the full sum's bit, and no carry
-     stuck at 1                                  reaches the rounding point. A solver proof
-                                                 shows the amount unchanged for every input.
-19   bit 0 of a constant of the interpolator     The flip stays below the rounding point
-     inverted                                    (4,096). Same proof.
-18   a Booth digit's sign stuck at 0             It turns a zero digit into minus zero, so the
-                                                 product is the same. The solver timed out
-                                                 after 10 minutes, so this rests on the algebra.
-7    curve memory chip enable always on          Idle reads reach ``crv_rdata`` only after the
-                                                 cycle in which the register block takes it.
-104  reset of a lane's valid flag removed        The engine's reset lasts at least two cycles,
-                                                 and the flag takes a cleared value by then.
-105  reset of the error line's request pipe      The pipe empties before any page can start, and
-     removed                                     real data overwrites what a stray write leaves.
-===  ==========================================  ==============================================
+===  ============================================  ==============================================
+#    Mutant                                        Why no test catches it
+===  ============================================  ==============================================
+16   a sum bit of the interpolator's last adder    The bit equals the full sum's bit, and no carry
+     stuck at 1                                    reaches the rounding point. A solver proof
+                                                   shows the amount unchanged for every input.
+19   bit 0 of a constant of the interpolator       The flip stays below the rounding point
+     inverted                                      (4,096). Same proof.
+18   a Booth digit's sign stuck at 0               It turns a zero digit into minus zero, so the
+                                                   product is the same. The solver timed out
+                                                   after 10 minutes, so this rests on the algebra.
+7    curve memory chip enable always on            Idle reads reach ``crv_rdata`` only after the
+                                                   cycle in which the register block takes it.
+104  reset of a lane's valid flag removed          The engine's reset lasts at least two cycles,
+                                                   and the flag takes a cleared value by then.
+105  reset of the error line's request pipe        The pipe empties before any page can start, and
+     removed                                       real data overwrites what a stray write leaves.
+===  ============================================  ==============================================
