@@ -1,0 +1,89 @@
+# Equivalence of the routed netlists with the RTL, included by the Makefile
+
+EQCHECK = eqcheck
+EQCHECK_THREADS = $(THREADS)
+EQCHECK_WALL_S = 1800
+
+# eqcheck refuses a path through a symbolic link and inputs in its working folder, so each level
+# runs in a real folder beside the build tree, with its inputs one folder below
+EQCHECK_DIR ?= $(dir $(realpath build))eqcheck
+
+# Inputs held in function, and the scan outputs, which the RTL ties off and the scan stage rewires
+EQCHECK_CONSTANTS = scan_en=0 test_mode=0
+EQCHECK_SCAN_PORTS = scan_out
+
+# Fill and tap cells have no Liberty view
+EQCHECK_IGNORED = $(FILL_CELLS) TAPCELL_ASAP7_75t_R
+EQCHECK_LIBS = $(call cell_libs,SS) $(MEMORY_LIBS)
+
+# Engine
+EQCHECK_CLOCKS.$(ENGINE) = clk
+EQCHECK_RESETS.$(ENGINE) =
+EQCHECK_BOXES.$(ENGINE) =
+EQCHECK_BOX_PINS.$(ENGINE) =
+
+# Top, with the engines as black boxes. reg_clk comes from the clock gate inside, so clk is the
+# only clock input. The scan stage feeds the engines' scan_in from the top's own chains, so that
+# pin is dropped from both sides; the engine check shows that with scan_en low no engine output
+# depends on it.
+EQCHECK_CLOCKS.$(TOP) = clk
+EQCHECK_RESETS.$(TOP) = core_rst_n=0 reg_rst_n=0
+EQCHECK_BOXES.$(TOP) = $(ENGINE)
+EQCHECK_BOX_PINS.$(TOP) = scan_in
+EQCHECK_BOX_COUNT.$(TOP) = 8
+
+# One level: libraries, reference, netlist copy and job in LEVEL/in, then the check itself.
+# The routed netlist is taken as it stands, so the check never restarts the flow.
+eqcheck_libs = $(foreach lib,$(EQCHECK_LIBS),in/$(notdir $(lib:.gz=)))
+eqcheck_drop_pins = $(PYTHON) tools/eqcheck/drop_box_pins.py --module $(EQCHECK_BOXES.$(1)) \
+	$(EQCHECK_BOX_PINS.$(1):%=--pin %) $(2) $(3)
+
+define eqcheck_level
+.PHONY: check-equivalence-$(1)
+check-equivalence-$(1):
+	@test -f $(BUILD)/$(1)/final.v || { echo "no routed netlist of $(1): run make $(1)-eco first"; exit 1; }
+	@case "$(EQCHECK_DIR)" in /*) ;; *) echo "EQCHECK_DIR must be an absolute path: '$(EQCHECK_DIR)'"; exit 1;; esac
+	@mkdir -p $(EQCHECK_DIR)/$(1)
+	@test "$$$$(realpath $(EQCHECK_DIR)/$(1))" = "$(EQCHECK_DIR)/$(1)" \
+		|| { echo "$(EQCHECK_DIR)/$(1) passes through a symbolic link"; exit 1; }
+	rm -rf $(EQCHECK_DIR)/$(1)/in $(EQCHECK_DIR)/$(1)/raw $(EQCHECK_DIR)/$(1)/out
+	mkdir -p $(EQCHECK_DIR)/$(1)/in $(EQCHECK_DIR)/$(1)/raw $(EQCHECK_DIR)/$(1)/out
+
+	for lib in $(EQCHECK_LIBS); do \
+		name=$$$$(basename $$$$lib .gz); \
+		case $$$$lib in *.gz) gzip -dc $$$$lib > $(EQCHECK_DIR)/$(1)/in/$$$$name;; \
+			*) cp $$$$lib $(EQCHECK_DIR)/$(1)/in/$$$$name;; esac || exit 1; \
+	done
+
+	gatesyn ref --top $(1) --threads $(EQCHECK_THREADS) \
+		$(foreach lib,$(call eqcheck_libs),--lib $(EQCHECK_DIR)/$(1)/$(lib)) \
+		$(foreach box,$(MEMORIES) $(EQCHECK_BOXES.$(1)),--blackbox $(box)) \
+		$(foreach port,$(EQCHECK_SCAN_PORTS),--remove-port $(port)) \
+		--findings $(EQCHECK_DIR)/$(1)/in/ref.findings -o $(EQCHECK_DIR)/$(1)/raw/ref.v \
+		$(RTL.$(1)) > $(EQCHECK_DIR)/$(1)/out/ref.log 2>&1 \
+		|| { tail -20 $(EQCHECK_DIR)/$(1)/out/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck/drop_ports.py --top $(1) $(EQCHECK_SCAN_PORTS:%=--port %) \
+		$(BUILD)/$(1)/final.v $(EQCHECK_DIR)/$(1)/raw/net.v
+	$(if $(EQCHECK_BOX_PINS.$(1)),\
+		$(call eqcheck_drop_pins,$(1),--expect $(EQCHECK_BOX_COUNT.$(1)) $(EQCHECK_DIR)/$(1)/raw/ref.v,$(EQCHECK_DIR)/$(1)/in/ref.v) && \
+		$(call eqcheck_drop_pins,$(1),--expect $(EQCHECK_BOX_COUNT.$(1)) $(EQCHECK_DIR)/$(1)/raw/net.v,$(EQCHECK_DIR)/$(1)/in/net.v) && \
+		$(call eqcheck_drop_pins,$(1),$(EQCHECK_DIR)/$(1)/raw/ref.v.boxes,$(EQCHECK_DIR)/$(1)/in/ref.v.boxes),\
+		cp $(EQCHECK_DIR)/$(1)/raw/ref.v $(EQCHECK_DIR)/$(1)/raw/ref.v.boxes $(EQCHECK_DIR)/$(1)/raw/net.v $(EQCHECK_DIR)/$(1)/in/)
+
+	$(PYTHON) tools/eqcheck/job.py --top $(1) --reference in/ref.v --netlist in/net.v \
+		--boxes in/ref.v.boxes --libs $(call eqcheck_libs) --clocks $(EQCHECK_CLOCKS.$(1)) \
+		--constants $(EQCHECK_CONSTANTS) --resets $(EQCHECK_RESETS.$(1)) \
+		--ignored-cells $(EQCHECK_IGNORED) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) \
+		--report out/report.json --log out/eqcheck.log --output $(EQCHECK_DIR)/$(1)/job.yaml
+	cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config job.yaml > out/run.log 2>&1; \
+		status=$$$$?; grep -h 'Verdict' $(EQCHECK_DIR)/$(1)/out/run.log | sed 's/.*\] //'; \
+		test $$$$status -eq 0 || { echo "$(1): eqcheck exit $$$$status, see $(EQCHECK_DIR)/$(1)/out"; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_level,$(level))))
+
+.PHONY: check-equivalence
+check-equivalence: check-equivalence-$(ENGINE)
+
+# The top's claim rests on the engine's, and both use the same threads
+check-equivalence-$(TOP): check-equivalence-$(ENGINE)
