@@ -7,7 +7,7 @@ CI_STAGE ?= 5_place
 
 .PHONY: ci ci-function ci-flow ci-early ci-layout
 
-ci: ci-function ci-flow ci-early ci-layout check-floorplan check-floorplan-fails
+ci: ci-function ci-flow ci-early ci-layout check-floorplan check-floorplan-fails check-equivalence
 
 ci-function:
 	signoff run signoff/strip_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_strip_engine
