@@ -123,3 +123,14 @@ and reaches a scan input close to the pins. The top alone passes hold
 the flat run reads every engine's parasitics. The top's tree runs down to M2
 where a branch turns towards a leaf cluster, and the flow does not hold the
 tree's upper nets to M6 and M7 in the router.
+
+Equivalence
+-----------
+
+Besides sign-off's own ``equiv`` and ``rtl`` checks, which pass at both
+levels, the equivalence checker of ``tools/`` proves the routed engine netlist
+equal to the engine's RTL: 800 of 800 points (83 outputs and 717 memory pin
+bits) in 14 s, with ``scan_en`` and ``test_mode`` held at 0 and the scan
+outputs left out. It failed, as it must, on a copy of the netlist with one
+XOR2 swapped for an XNOR2. The top is not proved yet: its best run used up
+its time after 446 s without an answer.
