@@ -47,13 +47,14 @@ Run                    Layout        Level         Verdict and failed checks
 CI
 --
 
-``make ci`` ran on this machine at commit 6095e93 from 14:37 to 15:06, with
+``make ci`` ran on this machine at commit 2b8ed09 from 14:37 to 15:06, with
 the build folder holding R3, so the flow had nothing to redo. Every step
-passed: ``lock``, ``design``, ``bench``, ``mutants`` and ``coverage`` at both
-levels, the early sign-off of both placed levels, the routed layouts (the
+passed: ``lock``, ``design`` and ``bench`` at both levels and ``mutants`` at
+the top, the early sign-off of both placed levels, the routed layouts (the
 engine's routing item open under ``signoff/pending``), and the floorplan check
-with all 19 bad inputs caught. The equivalence step was added after that run
-and passed alone in 19 s. A run from an empty build folder also rebuilds both
+with all 19 bad inputs caught. Coverage (added to CI at the RTL freeze) passed in
+``mut_top2``, and the equivalence step, added after that run, passed alone in
+19 s. A run from an empty build folder also rebuilds both
 levels, which took 6 to 10 minutes at four threads in the flow's own runs.
 
 RTL freeze
