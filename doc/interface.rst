@@ -214,16 +214,22 @@ previous response has been taken.
 Resets
 ------
 
-Each reset is asserted asynchronously and released on its own clock. The
-minimum length of each is 16 cycles of ``clk``, which covers both stages of
-its synchronizer and every pipeline stage that it clears, and gives the
-register domain time to see a core reset. Both may be asserted together, in
-any order.
+Each reset may fall and rise at any instant. A two-flop synchronizer on the
+clock of its domain retimes both edges, so each reset takes effect, and ends,
+at a rising edge of its own clock: ``clk`` for ``core_rst_n`` and ``axi_clk``
+for ``reg_rst_n``. No output changes between rising edges of its clock
+because of a reset, and no memory pin or register changes between edges.
+``clk`` must run during a reset. The minimum length of each is 16 cycles of
+``clk``, which covers both stages of its synchronizer at assertion and at
+release, every pipeline stage that it clears, and the time that the register
+domain needs to see a core reset. Both may be asserted together, in any
+order.
 
 =========================  ==================================================================
 Event                      Outcome
 =========================  ==================================================================
-``core_rst_n`` low         ``pix_ready`` and ``drop_valid`` fall at once. The page, the
+``core_rst_n`` low         ``pix_ready`` and ``drop_valid`` fall at the second or third
+                           rising edge of ``clk`` after the fall. The page, the
                            tokens in flight and the output buffer are dropped. Register
                            settings and curve memories keep their contents. BUSY reads 0
                            and CORE_RESET 1. A START or curve access in progress is
@@ -231,22 +237,29 @@ Event                      Outcome
 ``core_rst_n`` released    ``pix_ready`` stays low until the next START. The first START is
                            accepted once CORE_RESET reads 0.
 ``reg_rst_n`` low          ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
-                           and ``axi_rvalid`` fall at once. Registers return to their reset
+                           and ``axi_rvalid`` fall at the second or third rising edge of
+                           ``axi_clk`` after the fall. Registers return to their reset
                            values and a transfer in progress is dropped without a response.
                            A running page goes on with the settings it took. A curve access
                            already passed to the core domain completes there.
 ``reg_rst_n`` released     the slave takes no transfer before the third rising edge of
                            ``axi_clk`` after the release. A transfer offered from the first
                            edge on is taken once the slave is ready.
-both low                   ``axi_clk`` is held low while both are low.
+both low                   ``axi_clk`` keeps its phase for 11 rising edges of ``clk`` and
+                           is low from the 15th on, counted from the first edge after the
+                           later fall, until either is released.
 =========================  ==================================================================
 
 The divider keeps running through either reset alone. When both resets are
-low, ``axi_clk`` stops low, so the register domain keeps its power-up state
-until its reset has acted on the first edges of ``axi_clk``. The core domain
-takes no request from the register domain until then. After the first of them is released,
-``axi_clk`` rises on the fourth rising edge of ``clk`` and on every second
-edge after that.
+low, ``axi_clk`` runs on for 12 cycles of ``clk`` after both pass the
+synchronizer, in which the register domain's reset takes effect, and then
+stops low. The core domain takes no request from the register domain until
+the register domain's reset has acted and been released. Once ``axi_clk`` has
+stopped, it rises on the fourth rising edge of ``clk`` after the first of the
+two is released, and on every second edge after that. When both are low
+together for fewer than 15 edges, ``axi_clk`` either keeps its phase
+throughout or stops and restarts in that way, depending on where the release
+falls against the synchronizer.
 
 In test mode ``axi_clk`` follows ``clk``. When ``test_mode`` falls,
 ``axi_clk`` rises on the second rising edge of ``clk`` after the fall, and on

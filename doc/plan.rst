@@ -27,7 +27,7 @@ Item              Names
 Levels            ``strip_engine`` (instances ``u_engine0`` to ``u_engine7``), ``ink_split``
 Clocks            ``core_clk`` on port ``clk`` (0.952 ns), ``reg_clk`` divided by two (1.904 ns)
 Modes             ``func``, ``shift`` (scan shift at 200 MHz, 5.0 ns)
-Resets            ``core_rst_n``, ``reg_rst_n``, active low, asserted asynchronously
+Resets            ``core_rst_n``, ``reg_rst_n``, active low, asynchronous inputs retimed on both edges
 Sizing parameter  ``LANES`` of ``strip_engine``, 4 (signed off) or 2
 Memories          ``fakeram_256x64`` (curve, one a lane), ``fakeram_256x128`` (error line, three an engine)
 ================  =================================================================
@@ -321,17 +321,25 @@ fixed phase, and paths between the two domains are timed as ordinary paths.
 its phase at the boundary and the AXI budgets count from it. In test mode the
 gate is held open, and the whole block shifts on one clock at 200 MHz.
 
-The divider keeps running through a reset of either domain alone. While both
-resets are asserted it is held with ``reg_clk`` low, and it restarts in a
-stated phase when either is released or when test mode ends (see the
-interface specification).
+The divider keeps running through a reset of either domain alone. Once both
+resets have been asserted together for 12 cycles of ``clk``, by which time
+the register domain's reset has taken effect, it is held with ``reg_clk`` low,
+and it restarts in a stated phase when either is released or when test mode
+ends (see the interface specification).
 
-Each reset has its own synchronizer. It is asserted asynchronously and
-released on its own clock after two edges. Every other flop has a synchronous
-reset or none, because ASAP7's scan flops have no asynchronous reset. A port
-never accepts a transfer while the logic behind it is in reset, so each ready
-and valid output falls with its reset synchronizer's output, at once and
-without waiting for a clock edge.
+Each reset has its own two-flop synchronizer on the clock of its domain, which
+retimes both its assertion and its release. No flop, memory pin or output
+sees the raw reset, so a reset that falls just before a clock edge can upset
+only the first stage of its synchronizer, which has a cycle to settle. A
+reset asserted at any instant therefore cannot change a memory's inputs or a
+register between clock edges, and a core reset cannot reach the register
+domain except through the synchronizer that reports it there. Every other flop
+has a synchronous reset or none, because ASAP7's scan flops have no
+asynchronous reset. A port never accepts a transfer while the logic behind it
+is in reset, so each ready and valid output falls with its reset
+synchronizer's output, at a rising edge of its own clock. The clock must run
+during a reset, whose minimum length counts the synchronizer's two edges of
+assertion.
 
 Each engine has four scan chains and the top has 16. Top chain ``k`` starts
 on half of its share of the top's flops, passes through chains

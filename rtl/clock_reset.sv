@@ -1,9 +1,10 @@
 // Clock divider and resets of both domains. The register clock is clk gated by
 // an enable that toggles every cycle, so it rises on every second edge of clk.
-// A third synchronizer sees the two resets together and holds the divider, with
-// reg_clk low, while both are asserted, which gives the divider a fixed phase
-// when the first of them is released. Each domain's synchronizer output is
-// passed on at once for its ready and valid ports and registered for its logic.
+// Each reset is retimed on both edges by a synchronizer on its own clock, whose
+// output gates its domain's ready and valid ports and, registered, resets its
+// logic. A third synchronizer sees the two resets together and, once they have
+// been low for 12 cycles, holds the divider with reg_clk low, which gives the
+// divider a fixed phase when the first of them is released.
 module clock_reset
   import ink_split_pkg::*;
 (
@@ -27,19 +28,30 @@ module clock_reset
 );
 
   logic either_rst_n;
+  logic either_sync_n;
+  logic [11:0] both_low;
   logic divider_run_n;
   logic divider_phase;
   logic divider_enable;
   logic core_running;
 
   // Divider hold
+  // reg_clk runs on for 12 cycles after both resets are seen low, which is longer than
+  // the register domain's synchronizer and reset register take on reg_clk, so that the
+  // register domain is in reset before its clock stops.
   assign either_rst_n = core_rst_n | reg_rst_n;
 
   reset_sync u_divider_reset_sync (
     .clk(clk),
     .rst_n(either_rst_n),
-    .sync_rst_n(divider_run_n)
+    .sync_rst_n(either_sync_n)
   );
+
+  always_ff @(posedge clk) begin
+    both_low <= {both_low[10:0], ~either_sync_n};
+  end
+
+  assign divider_run_n = either_sync_n | ~&both_low;
 
   // Divider
   // The phase flop is cleared while the divider is held and in test mode, so
