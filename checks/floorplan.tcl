@@ -397,10 +397,21 @@ if {$level eq "strip_engine"} {
         lappend columns [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] $inst]
       }
     }
+    # At most 84 um of memory in a column, and a column no taller than that and the 96 nm
+    # between the two memories of a stacked pair (two M4 pitches, the plan's floorplan)
     set heights [lmap column $columns {expr {[lindex $column 3] - [lindex $column 2]}}]
     set tallest [tcl::mathfunc::max {*}$heights]
-    item [expr {$tallest <= round(84 * $dbu)}] "memory columns" \
-      [format "%d columns, tallest %.3f um (at most 84)" [llength $columns] [um $tallest]]
+    set most 0
+    foreach column $columns {
+      set held 0
+      foreach member [lindex $column 4] {
+        incr held [[$member getMaster] getHeight]
+      }
+      set most [expr {max($most, $held)}]
+    }
+    item [expr {$most <= round(84 * $dbu) && $tallest <= round(84.096 * $dbu)}] "memory columns" \
+      [format "%d columns, at most %.3f um of memory in one (at most 84), tallest %.3f um (at most 84.096)" \
+        [llength $columns] [um $most] [um $tallest]]
 
     # Along the north edge, away from the spine, within track snapping
     set gaps [lmap column $columns {expr {[$core yMax] - [lindex $column 3]}}]

@@ -371,8 +371,13 @@ The main sizes follow from the pins and the memories.
   a core of 112.86 x 148.77 um, so the top came out at 506.4 x 344.5 um
   (1.47:1) with the same channels and spine.
 - Four curve memories (42 um each) or two error-line memories (84 um each)
-  stacked would be 168 um, more than the engine's height. No column of
-  memories is taller than 84 um.
+  stacked would be 168 um, more than the engine's height. No column holds
+  more than 84 um of memory. The two curve memories of a pair stand 96 nm
+  apart (two M4 pitches), because each has a pin 48 nm from its lower edge
+  and an obstruction over all of M4 that needs 72 nm to any wire. Abutted,
+  the router could not reach that pin cleanly, and flipping the upper memory
+  put its pins between the tracks. A curve column is therefore 84.096 um
+  tall.
 - Two rows of 165 um and the spine give 362 um, and with the channels and
   the core margin the top is 372 um high. Four engines of 125 um and the
   channels give 536 um, and the top is 546 um wide.

@@ -119,8 +119,14 @@ set core_top [expr {$margin + $core_height}]
 set column_bottom [expr {$core_top - $column_height}]
 puts [format "memory channels %.2f um, at least %.2f um" $channel $least_channel]
 
+# The two curve memories of a pair cannot abut: each has its first pin 48 nm from its lower
+# edge and an obstruction over its whole area on M4, which counts as wide metal and needs
+# 72 nm to any wire. The lower one stands two M4 pitches (96 nm) down, which keeps both
+# memories' pins on the tracks; abutting with the upper one flipped leaves its pins between
+# the tracks, where the router finds no access point.
+set stack_gap [expr {2 * double([lindex [track M4] 1]) / $dbu}]
 set x $core_left
-place_memory [lindex $curve 0] $x $column_bottom MY
+place_memory [lindex $curve 0] $x [expr {$column_bottom - $stack_gap}] MY
 place_memory [lindex $curve 1] $x [expr {$column_bottom + $curve_height}] MY
 set channel_1 [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $channel}]]
 set x [expr {$x + $memory_width + $channel}]
@@ -133,7 +139,7 @@ set x [expr {$x + $memory_width + $channel}]
 place_memory [lindex $line 2] $x $column_bottom R0
 set channel_3 [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $channel}]]
 set x [expr {$core_left + $core_width - $memory_width - double([lindex [track M5] 1]) / $dbu}]
-place_memory [lindex $curve 2] $x $column_bottom R0
+place_memory [lindex $curve 2] $x [expr {$column_bottom - $stack_gap}] R0
 place_memory [lindex $curve 3] $x [expr {$column_bottom + $curve_height}] R0
 
 # Blockages: none in the gap between the backs of lines 0 and 1; the channels stay free of
