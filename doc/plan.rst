@@ -342,12 +342,15 @@ during a reset, whose minimum length counts the synchronizer's two edges of
 assertion.
 
 Each engine has four scan chains and the top has 16. Top chain ``k`` starts
-on half of its share of the top's flops, passes through chains
-``2 * (k mod 2)`` and ``2 * (k mod 2) + 1`` of engine ``k / 2``, and ends on
-the other half. A lockup latch sits at each of the two places where a chain
-passes between the top's clock tree and an engine's. The scan pins are in the
-middle of the south edge, up to 400 um from an engine, so beginning and ending
-every chain on top flops keeps the scan port paths short.
+on the free top flop nearest its ``scan_in`` pin, runs through half of its
+share of the top's flops, passes through chains ``2 * (k mod 2)`` and
+``2 * (k mod 2) + 1`` of engine ``k / 2``, runs through the other half, and
+ends on the free top flop nearest its ``scan_out`` pin. A lockup latch sits at
+each of the two places where a chain passes between the top's clock tree and
+an engine's. The scan pins are in the middle of the south edge, up to 400 um
+from an engine, and their budget of half a cycle leaves room for about 200 um
+of route, so only the first and last flops of a chain stand near them. The
+hop from those flops to the share has a whole cycle.
 
 Floorplan
 ---------
