@@ -23,8 +23,9 @@ proc cell_masters {} {
   return [lsort -stride 2 $masters]
 }
 
-# A round aims at misses only, since the margins were kept in hand before routing: a hold
-# margin just under 0 keeps it from padding ends that meet hold narrowly. Where ROUTED_LIMITS is
+# A round aims at setup misses only, since that margin was kept in hand before routing. Hold
+# keeps ECO_HOLD_MARGIN, because sign-off's extraction read hold at the memory inputs about
+# 10 ps worse than this one. Where ROUTED_LIMITS is
 # set, limits are repaired too, with the slew margin, because the router can lead a new net round
 # the memories. Rounds go on while they change cells, up to ECO_ROUNDS.
 lassign [split $dfm_signal_layers -] bottom top
@@ -38,7 +39,7 @@ while {$changed && $rounds < $env(FLOW_ECO_ROUNDS)} {
     repair_design -slew_margin $env(FLOW_SLEW_MARGIN) {*}$env(FLOW_REPAIR_DESIGN)
   }
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin -0.1
+  repair_timing -hold -hold_margin $env(FLOW_ECO_HOLD_MARGIN)
   set changed [expr {[cell_masters] ne $before}]
   if {$changed} {
     detailed_placement

@@ -18,11 +18,14 @@ strip_engine_PLACE_DENSITY = 0.72
 
 # Clock tree, route and ECO: slack kept in hand at both corners (ps), global-route capacity held
 # back on the signal layers, slew limit kept in hand (percent), longest unbuffered wire ahead of
-# routing (um, 0 for none), most ECO rounds, and whether limits are repaired again on the routes
+# routing (um, 0 for none), most ECO rounds and the hold slack that they keep (ps), and whether
+# limits are repaired again on the routes.
+# Hold keeps 20 ps: sign-off's extraction read a memory input's hold 10 ps worse than the flow's.
 strip_engine_SETUP_MARGIN = 10
-strip_engine_HOLD_MARGIN = 10
+strip_engine_HOLD_MARGIN = 20
 strip_engine_ROUTE_ADJUSTMENT = 0.10
 strip_engine_SLEW_MARGIN = 20
 strip_engine_MAX_WIRE_LENGTH = 0
 strip_engine_ECO_ROUNDS = 3
+strip_engine_ECO_HOLD_MARGIN = 12
 strip_engine_ROUTED_LIMITS = 1
