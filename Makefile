@@ -86,15 +86,15 @@ GDS.$(ENGINE) = $(CELL_GDS)
 GDS.$(TOP) = $(CELL_GDS) $(BUILD)/$(ENGINE)/final.gds
 
 # Settings of each level; every LEVEL_NAME there reaches the scripts as FLOW_NAME
-include $(LEVELS:%=flow/%.mk)
+include $(LEVELS:%=flow/%.mk) flow/sources.mk
 settings = $(foreach name,$(filter $(1)_%,$(.VARIABLES)),FLOW_$(patsubst $(1)_%,%,$(name))="$($(name))")
 
 STAGES = synth floorplan pdn scan place cts route eco gds
 
 .PHONY: all views $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%)) clean-flow FORCE
 all: $(LEVELS) views
-$(ENGINE): $(BUILD)/$(ENGINE)/final.gds $(BUILD)/$(ENGINE)/final.png
-$(TOP): $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/final.png
+$(ENGINE): $(BUILD)/$(ENGINE)/final.gds $(BUILD)/$(ENGINE)/final.png $(BUILD)/$(ENGINE)/sources.toml
+$(TOP): $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/final.png $(BUILD)/$(TOP)/sources.toml
 views: $(ENGINE_VIEWS)
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/1_synth.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/2_floorplan.odb))
@@ -196,6 +196,14 @@ $(BUILD)/%/stamps/eco: flow/eco.tcl $(BACK_INPUTS) flow/$$*.mk $(BUILD)/%/7_rout
 $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
 	$(call pnr,$*,$(@D)/7_route.odb,$(@D)/final,,flow/eco.tcl,$(call back_settings,$*))
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+# Supply feed points of the final layout for sign-off's IR drop
+$(BUILD)/%/stamps/sources: STAMP_WORDS += $(SOURCE_LAYER.$*) $(SOURCE_PITCH.$*)
+$(BUILD)/%/stamps/sources: flow/sources.tcl flow/sources.mk $(BUILD)/%/final.odb FORCE
+	$(stamp)
+$(BUILD)/%/sources.toml: $(BUILD)/%/stamps/sources
+	$(call pnr,$*,$(@D)/final.odb,$(@D)/sources,,flow/sources.tcl,\
+		FLOW_SOURCE_LAYER=$(SOURCE_LAYER.$*) FLOW_SOURCE_PITCH="$(SOURCE_PITCH.$*)")
 
 # GDS: the final DEF streamed with the kit's layer map, cells kept as instances and filled from
 # their GDS; memories have no GDS in the kit and stay empty cells. A picture of it beside.

@@ -9,7 +9,8 @@ CI_STAGE ?= 5_place
 
 ci: ci-function ci-flow ci-early ci-layout check-floorplan check-floorplan-fails check-equivalence
 
-ci-function:
+# Each configuration includes the IR feed points of its level's final layout, so the flow comes first
+ci-function: ci-flow
 	signoff run signoff/strip_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_strip_engine
 	signoff run signoff/ink_split.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ink_split
 

@@ -9,7 +9,7 @@ IR_LAYOUT.$(ENGINE) ?= $(BUILD)/$(ENGINE)/final.def
 IR_LAYOUT.$(TOP) ?= $(BUILD)/$(TOP)/final.def
 IR_WORK ?= build/checks/ir
 
-ir_sum = python3 checks/ir_sum.py --limit $(IR_LIMIT_PCT) --supply $(IR_SUPPLY_V) $(1)
+ir_sum = python3 checks/ir_sum.py --limit $(IR_LIMIT_PCT) --supply $(IR_SUPPLY_V) --hardened $(ENGINE)=8 $(1)
 
 .PHONY: check-ir check-ir-fails
 

@@ -14,6 +14,9 @@ parser.add_argument('--limit', type=float, required=True, help='largest drop of 
 parser.add_argument('--supply', type=float, required=True, help='supply in volts at the power corner, for ir/NET.voltage.csv')
 parser.add_argument('--layout', action='append', default=[], metavar='LEVEL=DEF',
                     help="the level's current layout, which the report must have judged")
+parser.add_argument('--hardened', metavar='LEVEL=COUNT',
+                    help="a level placed COUNT times in the other, whose run must charge each copy the "
+                         "level's own power")
 args = parser.parse_args()
 runs = dict(entry.split('=', 1) for entry in args.run)
 layouts = dict(entry.split('=', 1) for entry in args.layout)
@@ -63,6 +66,7 @@ def from_voltages(folder):
 
 
 levels = {}
+reports = {}
 for level, folder in runs.items():
     path = os.path.join(folder, 'report.json')
     if not os.path.isfile(path):
@@ -99,6 +103,25 @@ for level, folder in runs.items():
     print(f'NOTE ir {level}: ' + ', '.join(f'{net} {drop:.2f}%' for net, drop in sorted(drops.items()))
           + f' from {source} ({whole}, verdict {report.get("verdict")}, layout {", ".join(judged) or "not named"})')
     levels[level] = drops
+    reports[level] = report
+
+# The top's drop counts only if it draws each engine's current through the engine's supply pins:
+# the top's macro power must cover every copy of the engine at the engine's own figure
+if args.hardened and len(reports) == len(runs):
+    part, count = args.hardened.split('=')
+    count = int(count)
+    whole = [level for level in runs if level != part]
+    part_mw = reports.get(part, {}).get('figures', {}).get('power_mw')
+    whole_mw = reports.get(whole[0], {}).get('figures', {}).get('macro_power_mw') if whole else None
+    if part not in runs or len(whole) != 1:
+        say('FAIL', 'engine power', f'--hardened {args.hardened} names no level of the two runs')
+    elif part_mw is None or whole_mw is None:
+        say('FAIL', 'engine power', f'no power_mw figure of {part} or no macro_power_mw figure of {whole[0]}')
+    else:
+        expected = count * part_mw
+        say('PASS' if part_mw > 0 and whole_mw >= 0.99 * expected else 'FAIL', 'engine power',
+            f'{whole[0]} charges its macros {whole_mw:.1f} mW, against {count} x {part} {part_mw:.1f} mW '
+            f'= {expected:.1f} mW')
 
 # Every rail of every level, engine and top added
 if len(levels) == len(runs):

@@ -415,7 +415,9 @@ Clock insertion       650 ps (``reg_clk`` 765 ps), at most 300 ps in an engine
 Clock skew            120 ps across the block, 60 ps inside an engine, the top's own
                       registers within 60 ps of the engines' mean
 Static IR drop        3% a rail in all, 1.5% inside an engine and 1.5% in the top,
-                      with 3 mW a curve memory and 5 mW an error-line memory
+                      with 3 mW a curve memory and 5 mW an error-line memory, and
+                      each engine's whole power from its own run drawn at its pins
+                      in the top's analysis
 SLVT                  at most 28% of cells at each level
 Size                  about 38,000 instances an engine and 28,000 in the top at
                       ``LANES = 4``
@@ -425,6 +427,15 @@ The input register sits at the west edge, since 430 ps leaves about 490 ps
 for the path to it, and the output register at the east edge. The spine's
 buses have a register stage at each engine column. Settings reach the engines
 as a registered broadcast on ``core_clk`` when a page starts.
+
+Static IR drop is judged with each rail fed at points that stand for the grid
+above the level, each on the nearest strap of its rail on the level's top
+supply layer. Over an engine the grid above is the top's, whose M6 straps,
+a group of each rail every 2.56 um, cross every M5 strap of the engine, so an
+engine is fed on each M5 strap every 2.56 um. Over the top it is the chip's
+M8, taken as one strap of each rail every 20 um (a pitch that chip
+integration must confirm), so the top is fed on its M7 straps at points 20 um
+apart in both directions.
 
 The sign-off command judges each level's own registers, so the project's own
 scripts measure insertion delay and skew of each clock flat across the block
