@@ -31,8 +31,8 @@ signoff-scripts-fails:
 signoff:
 	@status=0; failed=""; \
 	$(MAKE) --no-print-directory all || { status=1; failed="$$failed flow"; }; \
-	signoff run signoff/strip_engine.toml -j 8 || { status=1; failed="$$failed strip_engine"; }; \
-	signoff run signoff/ink_split.toml -j 4 || { status=1; failed="$$failed ink_split"; }; \
+	signoff run signoff/strip_engine.toml -j 8 --record || { status=1; failed="$$failed strip_engine"; }; \
+	signoff run signoff/ink_split.toml -j 4 --record || { status=1; failed="$$failed ink_split"; }; \
 	$(MAKE) --no-print-directory signoff-scripts || { status=1; failed="$$failed scripts"; }; \
 	if [ $$status = 0 ]; then echo "make signoff: all passed"; else echo "make signoff: FAIL$$failed"; fi; \
 	exit $$status

@@ -21,9 +21,11 @@ their ``+test=`` plusarg (tb/ink_split_tb.sv).
        two 84 um error-line memories stacked make 168 um in a 165 um engine,
        before halos.
      - high
-     - No memory column is over 84 um. Curve memories stand in pairs above
-       the lanes they serve and the error-line memories singly, along the
-       edge away from the spine. Lanes are vertical columns.
+     - No memory column holds more than 84 um of memory. Curve memories
+       stand in pairs above the lanes they serve, 96 nm apart so that the
+       router can reach the pins next to their shared edge (a pair's column
+       is 84.096 um tall), and the error-line memories singly, along the edge
+       away from the spine. Lanes are vertical columns.
      - floorplan check in CI (macros inside the core with halos,
        orientation, pin sides) and the committed placement picture
    * - 2
@@ -150,3 +152,30 @@ their ``+test=`` plusarg (tb/ink_split_tb.sv).
        synthesis settings alone move the count by half. The trial synthesis
        record compares the count with the estimate and sets LANES from it.
      - trial synthesis record in runs/
+   * - 17
+     - A reset that falls just before a clock edge reaches synchronous
+       resets, the ready and valid ports and the curve bridge between edges.
+       A curve address flop or the bridge's acknowledge can settle late, so a
+       stored curve word or the register domain can be disturbed, and
+       ``pix_ready`` falls in mid-cycle. Timing covers only the release.
+     - high
+     - Each reset passes a two-flop synchronizer on its own clock for both
+       edges, and nothing else sees the raw input. Ports fall at the second
+       or third edge of their clock. The divider runs on for 12 cycles once
+       both resets are low, so that the register domain's reset acts before
+       ``reg_clk`` stops.
+     - bench run ``reset_edge`` (resets 1 to 100 ps either side of an edge,
+       alone and together) and the check in every run that ports change only
+       at their clock's rising edges; the run fails on the design before the
+       fix
+   * - 18
+     - The top's IR analysis might draw only its own cells' current, with
+       each engine fed ideally, so that both levels pass while the real drop
+       is over 3%. The plan gave the engines no power at the top.
+     - medium
+     - Sign-off charges each engine instance at the top with the power of
+       the engine's own run (its memories and logic, from the sustained
+       workload) at its supply pins. The plan's budget now says so, and the
+       IR sum fails where the top's macro power is missing or short of eight
+       engines.
+     - ``make check-ir`` (item engine power) and its bad cases
