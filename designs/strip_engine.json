@@ -56,7 +56,8 @@
       "+test=reset_min +seed=6 +verilator+rand+reset+2",
       "+test=registers +seed=7",
       "+test=extremes +seed=8",
-      "+test=divider +seed=9"
+      "+test=divider +seed=9",
+      "+test=reset_edge +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
