@@ -198,7 +198,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/stamps/eco
 $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
 # Supply feed points of the final layout for sign-off's IR drop
-$(BUILD)/%/stamps/sources: STAMP_WORDS += $(SOURCE_LAYER.$*) $(SOURCE_PITCH.$*)
+$(BUILD)/%/stamps/sources: private STAMP_WORDS += $(SOURCE_LAYER.$*) $(SOURCE_PITCH.$*)
 $(BUILD)/%/stamps/sources: flow/sources.tcl flow/sources.mk $(BUILD)/%/final.odb FORCE
 	$(stamp)
 $(BUILD)/%/sources.toml: $(BUILD)/%/stamps/sources
@@ -216,7 +216,7 @@ $(BUILD)/%/final.png: flow/picture.py $(BUILD)/%/final.gds $(KLAYOUT_PROPERTIES)
 		> $(@D)/logs/final_png.log 2>&1 || { tail -20 $(@D)/logs/final_png.log; false; }
 
 # Engine views for the top: the abstract, and Liberty written with one corner loaded at a time
-$(BUILD)/$(ENGINE)/stamps/views: STAMP_WORDS += $(ENGINE_VIEWS_FROM)
+$(BUILD)/$(ENGINE)/stamps/views: private STAMP_WORDS += $(ENGINE_VIEWS_FROM)
 $(BUILD)/$(ENGINE)/stamps/views: flow/views.tcl flow/load.tcl flow/$(ENGINE).mk $(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb \
 		$(CONSTRAINTS.$(ENGINE)) $(BUILD)/dfm/$(ENGINE).tcl FORCE
 	$(stamp)

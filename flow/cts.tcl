@@ -113,6 +113,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # Limits with the slew margin kept in hand for the routes to come. Wires longer than
 # MAX_WIRE_LENGTH get buffers too: on placement estimates the top's test_mode net to the eight
 # engines met the slew limit, and its routes then broke it by twice.
+if {[info exists env(FLOW_MAX_FANOUT)]} {
+  set_max_fanout $env(FLOW_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin $env(FLOW_SLEW_MARGIN) -max_wire_length $env(FLOW_MAX_WIRE_LENGTH) \
   {*}$env(FLOW_REPAIR_DESIGN)
 

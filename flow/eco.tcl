@@ -23,6 +23,22 @@ proc cell_masters {} {
   return [lsort -stride 2 $masters]
 }
 
+# Signal nets of two or more pins that have no wires. Repair can rewire a net without changing
+# any cell, and the incremental global route then drops its detailed wires.
+proc unwired_nets {} {
+  global block
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # A round aims at setup misses only, since that margin was kept in hand before routing. Hold
 # keeps ECO_HOLD_MARGIN, because sign-off's extraction read hold at the memory inputs about
 # 10 ps worse than this one. Where ROUTED_LIMITS is
@@ -40,7 +56,7 @@ while {$changed && $rounds < $env(FLOW_ECO_ROUNDS)} {
   }
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $env(FLOW_ECO_HOLD_MARGIN)
-  set changed [expr {[cell_masters] ne $before}]
+  set changed [expr {[cell_masters] ne $before || [llength [unwired_nets]] > 0}]
   if {$changed} {
     detailed_placement
   }
@@ -55,6 +71,9 @@ while {$changed && $rounds < $env(FLOW_ECO_ROUNDS)} {
   global_connect
 }
 check_placement
+if {[llength [set unwired [unwired_nets]]] > 0} {
+  error "[llength $unwired] nets left without wires after the last round: [lrange $unwired 0 9]"
+}
 
 set result [expr {$rounds > 0 ? "$rounds rounds that changed cells, router violations [detailed_route_num_drvs]" : "nothing to change"}]
 report_figures eco [list "repair: $result"]

@@ -33,6 +33,11 @@ ink_split_MAX_WIRE_LENGTH = 150
 ink_split_ECO_ROUNDS = 3
 ink_split_ECO_HOLD_MARGIN = 12
 
+# Fanout kept in hand at the clock tree stage, since the top's limits are not repaired on the
+# routes: the scan enable net of 40 flops in the flow control routed to 0.366 ns of slew at SS in
+# sign-off's extraction, against 0.32 allowed and under 0.26 on placement estimates.
+ink_split_MAX_FANOUT = 20
+
 # Not at the top: on the routes, the router's repair of limits also buffers thousands of nets
 # into and over the engines for sharper edges, which no limit asks for, and the spine is then
 # left with routing violations
