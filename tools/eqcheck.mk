@@ -76,7 +76,7 @@ check-equivalence-$(1):
 		--ignored-cells $(EQCHECK_IGNORED) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) \
 		--report out/report.json --log out/eqcheck.log --output $(EQCHECK_DIR)/$(1)/job.yaml
 	cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config job.yaml > out/run.log 2>&1; \
-		status=$$$$?; grep -h 'Verdict' $(EQCHECK_DIR)/$(1)/out/run.log | sed 's/.*\] //'; \
+		status=$$$$?; grep -h -E 'diagnosis|Verdict' $(EQCHECK_DIR)/$(1)/out/run.log | sed 's/.*\] //'; \
 		test $$$$status -eq 0 || { echo "$(1): eqcheck exit $$$$status, see $(EQCHECK_DIR)/$(1)/out"; exit 1; }
 endef
 
