@@ -429,13 +429,13 @@ buses have a register stage at each engine column. Settings reach the engines
 as a registered broadcast on ``core_clk`` when a page starts.
 
 Static IR drop is judged with each rail fed at points that stand for the grid
-above the level, each on the nearest strap of its rail on the level's top
-supply layer. Over an engine the grid above is the top's, whose M6 straps,
-a group of each rail every 2.56 um, cross every M5 strap of the engine, so an
-engine is fed on each M5 strap every 2.56 um. Over the top it is the chip's
-M8, taken as one strap of each rail every 20 um (a pitch that chip
-integration must confirm), so the top is fed on its M7 straps at points 20 um
-apart in both directions.
+above the level, where that grid's straps cross the level's own top straps.
+Over an engine the grid above is the top's, whose M6 straps, a group of each
+rail every 2.56 um, cross every M5 strap of the engine, so an engine is fed on
+each M5 strap every 2.56 um. Over the top it is the chip's M8, taken as one
+strap of each rail every 20 um (a pitch that chip integration must confirm),
+which crosses every group of the top's M7 straps, 2.048 um apart. Each point
+sits on the nearest strap of its rail.
 
 The sign-off command judges each level's own registers, so the project's own
 scripts measure insertion delay and skew of each clock flat across the block

@@ -1,4 +1,4 @@
-include = ["signoff/ink_split.limits.toml", "build/flow/ink_split/sources.toml"]
+include = ["signoff/ink_split.limits.toml", "$flow/ink_split/sources.toml"]
 design = "design.json"
 related_clocks = [["core_clk", "reg_clk"]]
 

@@ -1,4 +1,4 @@
-include = ["signoff/strip_engine.limits.toml", "build/flow/strip_engine/sources.toml"]
+include = ["signoff/strip_engine.limits.toml", "$flow/strip_engine/sources.toml"]
 design = "designs/strip_engine.json"
 
 [vars]
