@@ -38,7 +38,9 @@ module clock_reset
   // Divider hold
   // reg_clk runs on for 12 cycles after both resets are seen low, which is longer than
   // the register domain's synchronizer and reset register take on reg_clk, so that the
-  // register domain is in reset before its clock stops.
+  // register domain is in reset before its clock stops. The hold also waits for the
+  // register domain's reset register to be low, since at power-up the run-on register
+  // can start full and would otherwise stop reg_clk before that domain saw its reset.
   assign either_rst_n = core_rst_n | reg_rst_n;
 
   reset_sync u_divider_reset_sync (
@@ -51,7 +53,7 @@ module clock_reset
     both_low <= {both_low[10:0], ~either_sync_n};
   end
 
-  assign divider_run_n = either_sync_n | ~&both_low;
+  assign divider_run_n = either_sync_n | ~&both_low | reg_reset_n;
 
   // Divider
   // The phase flop is cleared while the divider is held and in test mode, so
