@@ -219,7 +219,9 @@ clock of its domain retimes both edges, so each reset takes effect, and ends,
 at a rising edge of its own clock: ``clk`` for ``core_rst_n`` and ``axi_clk``
 for ``reg_rst_n``. No output changes between rising edges of its clock
 because of a reset, and no memory pin or register changes between edges.
-``clk`` must run during a reset. The minimum length of each is 16 cycles of
+``clk`` must run during a reset. At power-up, with a reset low from the
+start, an output may hold any value until the third rising edge of its clock.
+The minimum length of each is 16 cycles of
 ``clk``, which covers both stages of its synchronizer at assertion and at
 release, every pipeline stage that it clears, and the time that the register
 domain needs to see a core reset. Both may be asserted together, in any
