@@ -16,7 +16,7 @@ digest = { echo '$(2)'; sha256sum $(1) 2>&1; } | sha256sum | cut -c1-16
 # The kit's clock gate has a condition on one of its falling arcs that, once the test enable is held
 # at 1, disables the gate's unconditioned arc, so that no rising edge would pass it in shift mode.
 # The timer reads copies without that condition.
-FLAT_GATE_LIBS = $(filter %_SEQ_%,$(call cell_libs,SS) $(call cell_libs,FF))
+FLAT_GATE_LIBS = $(foreach lib,$(call cell_libs,SS) $(call cell_libs,FF),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 FLAT_MENDED = $(FLAT_GATE_LIBS:$(LIB_DIR)/%=$(FLAT_WORK)/liberty/%)
 
 $(FLAT_WORK)/liberty/%.lib: $(LIB_DIR)/%.lib
