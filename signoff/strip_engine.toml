@@ -66,3 +66,24 @@ reason = "bits 30 to 28 of a ladder volume word are reserved, and the settings b
 what = "unread_input"
 names = ["test_mode"]
 reason = "the engine has no clock gate or reset bypass, so test mode changes nothing inside it; the port stays for the chip's test wiring"
+
+# reset_min from its held power-up state, which forces flops inside the RTL and so cannot be
+# a run of the design's bench. The top's RTL is listed, because this level's RTL is the engine alone.
+[[extra_bench]]
+top = "ink_split_tb"
+files = [
+  "rtl/clock_gate.sv",
+  "rtl/reset_sync.sv",
+  "rtl/sync_bit.sv",
+  "rtl/clock_reset.sv",
+  "rtl/axi_slave.sv",
+  "rtl/register_block.sv",
+  "rtl/pixel_distributor.sv",
+  "rtl/flow_control.sv",
+  "rtl/drop_merger.sv",
+  "rtl/ink_split.sv",
+  "model/ink_split_model.sv",
+  "tb/ink_split_tb.sv",
+]
+defines = ["BENCH_WHITE_BOX"]
+plusargs = ["+test=reset_min +seed=11 +start=held"]

@@ -9,13 +9,16 @@ BENCH_RTL ?= $(call design_files,design.json)
 BENCH_ENGINE_RTL ?= $(call design_files,designs/strip_engine.json)
 BENCH_MODELS = $(wildcard tb/models/*.v)
 
-VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps \
+# White-box parts of the benches, which the sign-off builds around netlists leave out
+BENCH_DEFINES = BENCH_WHITE_BOX
+
+VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps $(BENCH_DEFINES:%=+define+%) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
 	--x-initial unique --x-assign unique --output-split-cfuncs 1000 \
 	-j $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 # Runs of the top bench
-BENCH_RUNS = workload bubbles bubbles_again core_reset reg_reset reset_min registers extremes divider reset_edge
+BENCH_RUNS = workload bubbles bubbles_again core_reset reg_reset reset_min registers extremes divider reset_edge reset_start
 BENCH_ARGS.workload = +test=workload +seed=1
 BENCH_ARGS.bubbles = +test=bubbles +seed=2
 BENCH_ARGS.bubbles_again = +test=bubbles +seed=3
@@ -26,6 +29,7 @@ BENCH_ARGS.registers = +test=registers +seed=7
 BENCH_ARGS.extremes = +test=extremes +seed=8
 BENCH_ARGS.divider = +test=divider +seed=9
 BENCH_ARGS.reset_edge = +test=reset_edge +seed=10
+BENCH_ARGS.reset_start = +test=reset_min +seed=11 +start=held
 
 # Runs of the engine bench at LANES = 2
 ENGINE_BENCH_RUNS = 1 2 3
