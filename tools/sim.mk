@@ -20,13 +20,13 @@ $(SIM_DIR)/engine.f: $(BENCH_ENGINE_RTL) $(BENCH_MODELS) model/ink_split_model.s
 sim: $(BENCH_RUNS:%=sim-%)
 
 $(BENCH_RUNS:%=sim-%): sim-%: $(SIM_DIR)/top.f
-	$(SIM) -f $< --top ink_split_tb --seed 1 $(call sim_args,$(BENCH_ARGS.$*),1) $(BENCH_PERIOD) > $(SIM_DIR)/$*.log 2>&1 \
+	$(SIM) -f $< --top ink_split_tb $(BENCH_DEFINES:%=+define+%) --seed 1 $(call sim_args,$(BENCH_ARGS.$*),1) $(BENCH_PERIOD) > $(SIM_DIR)/$*.log 2>&1 \
 		|| { tail -n 20 $(SIM_DIR)/$*.log; exit 1; }
 	$(call bench_verdict,$(SIM_DIR)/$*.log)
 
 sim-engine: $(ENGINE_BENCH_RUNS:%=sim-engine-%)
 
 $(ENGINE_BENCH_RUNS:%=sim-engine-%): sim-engine-%: $(SIM_DIR)/engine.f
-	$(SIM) -f $< --top strip_engine_lanes2_tb --seed $* +seed=$* > $(SIM_DIR)/engine_$*.log 2>&1 \
+	$(SIM) -f $< --top strip_engine_lanes2_tb $(BENCH_DEFINES:%=+define+%) --seed $* +seed=$* > $(SIM_DIR)/engine_$*.log 2>&1 \
 		|| { tail -n 20 $(SIM_DIR)/engine_$*.log; exit 1; }
 	$(call bench_verdict,$(SIM_DIR)/engine_$*.log)
