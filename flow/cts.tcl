@@ -78,6 +78,26 @@ foreach term $memory_clocks {
   incr index
 }
 
+# Each engine's clock pin behind a buffer of its own where ENGINE_CLOCK_BUFFER names one. The
+# tree balances the engines by their views' latency, which left the top's registers up to 75 ps
+# after the engines' mean in flat timing at SS; the buffer moves the engines later by its delay.
+if {[info exists env(FLOW_ENGINE_CLOCK_BUFFER)]} {
+  set index 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    set side [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -2.0 : 2.0}]
+    insert_buffer -buffer_cell $env(FLOW_ENGINE_CLOCK_BUFFER) -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $side}]] \
+      -buffer_name clkbuf_engine_$index -net_name clknet_engine_$index
+    incr index
+  }
+}
+
 # Port budgets from the tree's mean arrival
 set ::clock_tree_built 1
 foreach sdc $env(FLOW_SDC) {

@@ -33,6 +33,9 @@ ink_split_MAX_WIRE_LENGTH = 150
 ink_split_ECO_ROUNDS = 3
 ink_split_ECO_HOLD_MARGIN = 12
 
+# A buffer in front of each engine's clock pin, after the tree (see flow/cts.tcl)
+ink_split_ENGINE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
+
 # Fanout kept in hand at the clock tree stage, since the top's limits are not repaired on the
 # routes: the scan enable net of 40 flops in the flow control routed to 0.366 ns of slew at SS in
 # sign-off's extraction, against 0.32 allowed and under 0.26 on placement estimates.
