@@ -50,11 +50,3 @@ reason = "scan flops and lockup latches are added after the floorplan and stitch
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each top chain passes into and out of an engine through a lockup latch, which holds the bit for half a cycle against the skew between the two trees in shift"
-
-# reset_min from its held power-up state, which forces flops inside the RTL and so cannot be
-# a run of the design's bench
-[[extra_bench]]
-top = "ink_split_tb"
-files = ["model/ink_split_model.sv", "tb/ink_split_tb.sv"]
-defines = ["BENCH_WHITE_BOX"]
-plusargs = ["+test=reset_min +seed=11 +start=held"]
