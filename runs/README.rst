@@ -16,11 +16,20 @@ R2 first route       1fbf8c2       strip_engine  GDS        +28.3      +9.9     
 R2 first route       1fbf8c2       ink_split     GDS        +58.8      +7.4        169       0      174,460
 R3 final             cd0b8eb       strip_engine  GDS        +11.8      +10.1       471       5      17,360
 R3 final             cd0b8eb       ink_split     GDS        +76.0      +1.3        100       0      174,460
+R5 trial             (037bcf4)     strip_engine  route      n/a        n/a         n/a       n/a    17,360
+R6 trial             (037bcf4)     strip_engine  GDS        +35.2      +2.9        287       0      17,360
+R7 final             f264944       strip_engine  GDS        +31.8      +19.2       263       0      17,360
+R7 final             f264944       ink_split     GDS        +65.7      +26.1       237       0      174,460
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 
 TNS was 0 at every level and stage listed. R1 ran on the tree that became
-commit 20468c7, before its last reset fix. Each R run's figures are in
-``build/flow/LEVEL/reports/STAGE.rpt``.
+commit 20468c7, before its last reset fix. R5 and R6 ran on copies of commit
+037bcf4 with the curve memories of each pair placed as ``second-pass.rst``
+says: R5 stopped in detailed routing with 278 memory pins that had no access
+point, and R6 is the gap that the floorplan then took. R7 was built in a
+build folder of its own at commit f264944, whose flow files HEAD still has,
+and ``make all`` afterwards found nothing to redo. Each R run's figures are
+in ``build/flow/LEVEL/reports/STAGE.rpt``.
 
 Sign-off runs
 -------------
@@ -38,10 +47,25 @@ Run                    Layout        Level         Verdict and failed checks
 ``mut_top2``           none          ink_split     mutants 29 and 16, coverage 100% and 99.3%
 ``ink_split_r1``       13:20         ink_split     FAIL: structure, equiv, rtl, electrical; levels open;
                                                    drc unfinished after an hour
-``strip_engine``       R3            strip_engine  FAIL: routing (4), electrical (1 pin); 25 passed;
-                                                   figures recorded in ``signoff.csv``
+``strip_engine``       R3            strip_engine  FAIL: routing (4), electrical (1 pin); 25 passed
+(first pass)
 ``ink_split``          R3            ink_split     21 passed, levels open (drc, gatesim, coverage,
-                                                   mutants, bench left out)
+(first pass)                                       mutants, bench left out)
+``strip_engine``       R6's floor-   strip_engine  FAIL: hold at FF (-7.1 ps at a memory input), and the
+at 16:00               plan, 15:57                 function checks (bench not yet on the reset change);
+                                                   routing and electrical pass
+``engine_pre``         16:05         strip_engine  20 passed; ir 24.6% with feed points on a 20 um array
+``strip_engine``       16:30         strip_engine  26 passed; gatesim fails at power-up (bench window)
+at 16:37
+``top_pre``            16:14         ink_split     FAIL: routing (2 nets open), electrical (41 pins),
+                                                   ir (5.21% with a 20 um array)
+``top_b3``             R7            ink_split     routing, electrical, parasitics, slack pass
+``wb_top``,            R7            both          bench, coverage (with the extra bench) and gatesim
+``wb_engine``                                      pass
+``top_ir``             R7            ink_split     power passes; ir 1.49% on VDD fed on every group of
+                                                   M7 straps, stopped in the VSS step after 21 minutes
+``top_ir2``            R7            ink_split     ir 1.65% on VDD fed on every fourth group (a trial)
+``strip_engine``       R7            strip_engine  PASS: 27 passed, figures recorded in ``signoff.csv``
 =====================  ============  ============  ========================================================
 
 CI
@@ -57,12 +81,21 @@ with all 19 bad inputs caught. Coverage (added to CI at the RTL freeze) passed i
 19 s. A run from an empty build folder also rebuilds both
 levels, which took 6 to 10 minutes at four threads in the flow's own runs.
 
+The CI command has not been run again on the second pass's commits. Its
+parts ran one at a time on R7: the flow, the sign-off checks of both levels
+(``strip_engine``, ``ink_split`` and its two other parts), the floorplan check
+with its bad inputs, and the RTL bench with ``reset_start``.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit 20468c7, after runs R3, ``strip_engine`` and
-``ink_split``: none of their open items lies in the RTL. A later RTL change
-needs a reason from a report, a review or a failing test.
+``ink_split``: none of their open items lay in the RTL. Two changes since had
+a review case and a failing test each, both in the clock and reset unit:
+a5e9a89 retimes both edges of each reset (bench run ``reset_edge``), and
+976645d holds the divider only once the register domain's reset register is
+low (run ``reset_start``). The RTL is frozen again at 976645d, and a later
+change needs a reason from a report, a review or a failing test.
 
 Records
 -------
@@ -73,3 +106,6 @@ Records
   survivors.
 - ``signoff-first-pass.rst``: the first whole sign-off runs of both levels
   and what they left open (R2, R3).
+- ``second-pass.rst``: resets, the engine's memory gap, hold margins, the
+  top's scan ports, ECO and clock tree, the IR feed, and the final runs on R7
+  (R5 to R7).
