@@ -66,6 +66,14 @@ at 16:37
                                                    M7 straps, stopped in the VSS step after 21 minutes
 ``top_ir2``            R7            ink_split     ir 1.65% on VDD fed on every fourth group (a trial)
 ``strip_engine``       R7            strip_engine  PASS: 27 passed, figures recorded in ``signoff.csv``
+``ink_split_drc``      R7            ink_split     OPEN: drc (28 of M4.S.2 inside the engines)
+``ink_split``          R7            ink_split     FAIL: levels (flow folder named by variable), mutants
+                                                   (white-box bench); 26 passed, figures recorded
+``ink_split_mutants``  R7            ink_split     mutants 29 and 16
+``strip_engine``       R7, default   strip_engine  PASS: 28 passed
+again                  folder
+``top_levels``         R7, default   ink_split     levels passes; each engine counted at 63.37 mW
+                       folder
 =====================  ============  ============  ========================================================
 
 CI

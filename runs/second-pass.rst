@@ -188,7 +188,11 @@ power for its engines, and its ir check (0.71% on VDD, 0.90% on VSS) judged
 the top's own 23.8 mW only. That ir figure does not stand. The IR sum check,
 run on these reports, fails too, since they name no layout. A run of the top
 on the default build folder holding R7, after the engine's own run there, is
-what is left to do.
+what is left to do. With R7 copied into the default build folder, the
+engine's whole run there ended SIGNOFF PASS again, and run ``top_levels``
+(levels and power only) passed ``levels`` and counted each engine at
+63.37 mW, 530.7 mW in all; the top's ir check on those terms was not run,
+since the ir check took 79 minutes at 4,200 feed points a rail.
 
 The 28 deck markers lie at the west pins of the lanes 2 and 3 curve memories
 in the engines. An M5 supply strap of the engine (x = 97.12 to 97.24 um)
