@@ -12,6 +12,15 @@ EQCHECK_DIR ?= $(dir $(realpath build))eqcheck
 EQCHECK_CONSTANTS = scan_en=0 test_mode=0
 EQCHECK_SCAN_PORTS = scan_out
 
+# The top's scan flops go in as plain flops. At the top eqcheck finds no relation for an SDFH
+# flop that pairs with its RTL register by name, even with SE and SI tied low, and the check ends
+# without an answer. The same flop as DFFHQN passes. The script refuses a flop whose SE pin does
+# not come from scan_en through buffers, and with scan_en held low the two cells are alike.
+EQCHECK_SCAN_ENABLE = scan_en
+EQCHECK_SCAN_CELL = SDFHx[0-9]+_(ASAP7_75t_[A-Z]+)
+EQCHECK_PLAIN_CELL = DFFHQNx1_\1
+EQCHECK_BUFFER_CELL = BUFx[0-9a-z]+_ASAP7_75t_[A-Z]+
+
 # Fill and tap cells have no Liberty view
 EQCHECK_IGNORED = $(FILL_CELLS) TAPCELL_ASAP7_75t_R
 EQCHECK_LIBS = $(call cell_libs,SS) $(MEMORY_LIBS)
@@ -19,6 +28,8 @@ EQCHECK_LIBS = $(call cell_libs,SS) $(MEMORY_LIBS)
 # Engine
 EQCHECK_CLOCKS.$(ENGINE) = clk
 EQCHECK_RESETS.$(ENGINE) =
+EQCHECK_GOLDEN_X.$(ENGINE) = free
+EQCHECK_PLAIN_SCAN.$(ENGINE) =
 EQCHECK_BOXES.$(ENGINE) =
 EQCHECK_BOX_PINS.$(ENGINE) =
 
@@ -31,12 +42,23 @@ EQCHECK_RESETS.$(TOP) = core_rst_n=0 reg_rst_n=0
 EQCHECK_BOXES.$(TOP) = $(ENGINE)
 EQCHECK_BOX_PINS.$(TOP) = scan_in
 EQCHECK_BOX_COUNT.$(TOP) = 8
+EQCHECK_PLAIN_SCAN.$(TOP) = yes
+
+# The output buffer in flow_control has 31 entries behind a 5-bit read index, and the reference
+# reads entry 31 as x although the index never gets there. The other x of the reference are the
+# defaults of if-else chains under an enable. Under golden_x: free the netlist would have to
+# match every value of that read.
+EQCHECK_GOLDEN_X.$(TOP) = dont_care
 
 # One level: libraries, reference, netlist copy and job in LEVEL/in, then the check itself.
 # The routed netlist is taken as it stands, so the check never restarts the flow.
 eqcheck_libs = $(foreach lib,$(EQCHECK_LIBS),in/$(notdir $(lib:.gz=)))
 eqcheck_drop_pins = $(PYTHON) tools/eqcheck/drop_box_pins.py --module $(EQCHECK_BOXES.$(1)) \
 	$(EQCHECK_BOX_PINS.$(1):%=--pin %) $(2) $(3)
+
+eqcheck_plain_scan = $(PYTHON) tools/eqcheck/plain_scan_flops.py --top $(1) --enable $(EQCHECK_SCAN_ENABLE) \
+	--scan-cell '$(EQCHECK_SCAN_CELL)' --plain-cell '$(EQCHECK_PLAIN_CELL)' --buffer '$(EQCHECK_BUFFER_CELL)' \
+	$(EQCHECK_DIR)/$(1)/raw/scan.v $(EQCHECK_DIR)/$(1)/raw/net.v
 
 define eqcheck_level
 .PHONY: check-equivalence-$(1)
@@ -63,7 +85,8 @@ check-equivalence-$(1):
 		$(RTL.$(1)) > $(EQCHECK_DIR)/$(1)/out/ref.log 2>&1 \
 		|| { tail -20 $(EQCHECK_DIR)/$(1)/out/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/drop_ports.py --top $(1) $(EQCHECK_SCAN_PORTS:%=--port %) \
-		$(BUILD)/$(1)/final.v $(EQCHECK_DIR)/$(1)/raw/net.v
+		$(BUILD)/$(1)/final.v $(EQCHECK_DIR)/$(1)/raw/$(if $(EQCHECK_PLAIN_SCAN.$(1)),scan.v,net.v)
+	$(if $(EQCHECK_PLAIN_SCAN.$(1)),$(call eqcheck_plain_scan,$(1)))
 	$(if $(EQCHECK_BOX_PINS.$(1)),\
 		$(call eqcheck_drop_pins,$(1),--expect $(EQCHECK_BOX_COUNT.$(1)) $(EQCHECK_DIR)/$(1)/raw/ref.v,$(EQCHECK_DIR)/$(1)/in/ref.v) && \
 		$(call eqcheck_drop_pins,$(1),--expect $(EQCHECK_BOX_COUNT.$(1)) $(EQCHECK_DIR)/$(1)/raw/net.v,$(EQCHECK_DIR)/$(1)/in/net.v) && \
@@ -72,7 +95,7 @@ check-equivalence-$(1):
 
 	$(PYTHON) tools/eqcheck/job.py --top $(1) --reference in/ref.v --netlist in/net.v \
 		--boxes in/ref.v.boxes --libs $(call eqcheck_libs) --clocks $(EQCHECK_CLOCKS.$(1)) \
-		--constants $(EQCHECK_CONSTANTS) --resets $(EQCHECK_RESETS.$(1)) \
+		--constants $(EQCHECK_CONSTANTS) --resets $(EQCHECK_RESETS.$(1)) --golden-x $(EQCHECK_GOLDEN_X.$(1)) \
 		--ignored-cells $(EQCHECK_IGNORED) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL_S) \
 		--report out/report.json --log out/eqcheck.log --output $(EQCHECK_DIR)/$(1)/job.yaml
 	cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config job.yaml > out/run.log 2>&1; \
@@ -83,7 +106,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_level,$(level))))
 
 .PHONY: check-equivalence
-check-equivalence: check-equivalence-$(ENGINE)
+check-equivalence: check-equivalence-$(ENGINE) check-equivalence-$(TOP)
 
 # The top's claim rests on the engine's, and both use the same threads
 check-equivalence-$(TOP): check-equivalence-$(ENGINE)

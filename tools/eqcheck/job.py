@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--constants", nargs="*", default=[], help="NAME=VALUE")
     parser.add_argument("--resets", nargs="*", default=[], help="NAME=LEVEL")
     parser.add_argument("--reset-cycles", type=int, default=8)
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
     parser.add_argument("--ignored-cells", nargs="*", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
@@ -37,7 +38,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.libs)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clocks)}",
     ]
