@@ -41,6 +41,10 @@ ink_split_ENGINE_CLOCK_BUFFER = BUFx4f_ASAP7_75t_R
 # sign-off's extraction, against 0.32 allowed and under 0.26 on placement estimates.
 ink_split_MAX_FANOUT = 20
 
+# Detailed route of the clock nets above the leaf nets on M6 and M7 before the other nets (see
+# flow/route.tcl)
+ink_split_CLOCK_FIRST = 1
+
 # Not at the top: on the routes, the router's repair of limits also buffers thousands of nets
 # into and over the engines for sharper edges, which no limit asks for, and the spine is then
 # left with routing violations

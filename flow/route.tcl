@@ -123,6 +123,50 @@ check_placement
 estimate_parasitics -global_routing
 report_figures global_route_repaired [list [congestion]]
 
+# Clock nets above the leaf nets first, alone on the clock layers, where CLOCK_FIRST is set. Every
+# other net is held as special for that pass, so that the router leaves it open. Routed together
+# with the buses, the top's trunk left M6 and M7 for M2 to M5 on 32 of 60 nets: its double
+# spacing keeps a trunk wire off the tracks beside a kept track, so that one wire at most fits
+# between two kept tracks, and the buses had taken most of those places in the spine.
+if {[info exists env(FLOW_CLOCK_FIRST)] && $env(FLOW_CLOCK_FIRST)} {
+  set held {}
+  set first 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+
+    # Above the leaf nets, every load drives a clock net in turn
+    set above [expr {[$net getSigType] eq "CLOCK"}]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || !$above} {
+        continue
+      }
+      set inst [$term getInst]
+      set driven [lmap output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        [$output getNet] getSigType
+      }]
+      if {[[$inst getMaster] isBlock] || "CLOCK" ni $driven} {
+        set above 0
+      }
+    }
+
+    if {$above} {
+      incr first
+    } else {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  puts "clock nets above the leaf nets routed first on [join $dfm_clock_layers -]: $first"
+  detailed_route -bottom_routing_layer [lindex $dfm_clock_layers 0] -top_routing_layer [lindex $dfm_clock_layers end] \
+    -output_drc $env(FLOW_REPORTS)/route_clock_drc.rpt
+  foreach net $held {
+    $net clearSpecial
+  }
+}
+
 # Detailed route on the level's signal layers
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $env(FLOW_REPORTS)/route_drc.rpt
 
