@@ -393,6 +393,15 @@ the five or so hold buffers that each memory input needs. The lanes are
 vertical columns below them, lane 0 at the west, so that the nets between
 lanes stay short.
 
+A memory's signal pins all lie on one edge, 24 nm deep, with its M4 supply
+strips starting 24 nm further in. An engine M5 supply strap that crosses that
+edge drops its vias onto the strips next to the pins, 32 nm from the pin
+wires, where M4.S.2 asks for 40 nm. The floorplan therefore moves each column
+by whole M5 tracks, away from the back gap or the core edge, until no strap
+lies between one track outside its pins and three tracks inside them, and the
+power-grid stage stops if a strap still does. In run R8 this moved error line
+2 by 0.48 um and the lanes 2 and 3 curve pair by 0.336 um to the west.
+
 Engines route on M1 to M5 and have their supply pins on M5. The top routes on
 M1 to M7 and reaches the engines from M6. One M7 track in four and one M6
 track in five are kept free over the whole block for chip buses. Clock nets

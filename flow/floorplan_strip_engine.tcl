@@ -110,9 +110,84 @@ proc place_memory {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Supply straps on M5 as the power grid will draw them, as {x_min x_max} in database units: a
+# pair each pitch from the core's west edge, the first strap centred on the M5 track nearest the
+# offset and the second one strap and spacing east of it
+proc strap_spans {} {
+  global block dbu env
+  lassign [track M5] origin step
+  set width [expr {round($env(FLOW_STRAP_WIDTH) * $dbu)}]
+  set pair [expr {$width + round($env(FLOW_STRAP_SPACING) * $dbu)}]
+  set pitch [expr {round($env(FLOW_STRAP_PITCH) * $dbu)}]
+  set first [expr {[[$block getCoreArea] xMin] + round($env(FLOW_STRAP_OFFSET) * $dbu)}]
+  set first [expr {$origin + $step * round(double($first - $origin) / $step)}]
+  set spans {}
+  for {set center $first} {$center - $width / 2 < [[$block getDieArea] xMax]} {incr center $pitch} {
+    foreach middle [list $center [expr {$center + $pair}]] {
+      lappend spans [list [expr {$middle - $width / 2}] [expr {$middle + $width / 2}]]
+    }
+  }
+  return $spans
+}
+
+# A memory's signal pins all lie on one edge. A strap that crosses that edge puts its vias onto
+# the memory's supply strips next to the pins, closer than M4.S.2 allows to the pin wires, so the
+# edge keeps a band clear of straps from one track outside the pins to three tracks inside.
+proc pin_band {inst} {
+  global block dbu
+  set low [[$block getDieArea] xMax]
+  set high 0
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$term getBBox]
+      set low [expr {min($low, [$box xMin])}]
+      set high [expr {max($high, [$box xMax])}]
+    }
+  }
+  set memory [$inst getBBox]
+  set step [lindex [track M5] 1]
+  if {$low - [$memory xMin] < [$memory xMax] - $high} {
+    return [list [expr {$low - $step}] [expr {$high + 3 * $step}]]
+  }
+  return [list [expr {$low - 3 * $step}] [expr {$high + $step}]]
+}
+
+proc band_straps {inst} {
+  lassign [pin_band $inst] low high
+  set crossing {}
+  foreach span [strap_spans] {
+    if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+      lappend crossing $span
+    }
+  }
+  return $crossing
+}
+
+# Memories moved by whole M5 tracks, west (-1) or east (1), until no strap crosses their pin band
+proc clear_of_straps {insts direction} {
+  global dbu
+  set step [lindex [track M5] 1]
+  for {set moves 0} {[llength [band_straps [lindex $insts 0]]] > 0} {incr moves} {
+    if {$moves == 20} {
+      error "[[lindex $insts 0] getName]: straps cross its pin band after $moves track moves"
+    }
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + $direction * $step}] $y
+      $inst setPlacementStatus FIRM
+    }
+  }
+  if {$moves > 0} {
+    puts [format "%s moved %.3f um clear of the M5 straps" [join [lmap inst $insts {$inst getName}] ", "] \
+      [expr {$direction * $moves * double($step) / $dbu}]]
+  }
+}
+
 # Columns from west to east: curve pair of lanes 0 and 1 (pins east), error line 0 (pins west),
 # error lines 1 (pins east) and 2 (pins west), curve pair of lanes 2 and 3 (pins west).
-# Columns whose pins meet share a channel; line 0 and line 1 stand back to back.
+# Columns whose pins meet share a channel; line 0 and line 1 stand back to back, and each column
+# moves away from that gap, or from the core's edge, to clear the straps.
 set channel [expr {($core_width - 5 * $memory_width - $back_gap) / 3}]
 set core_left $margin
 set core_top [expr {$margin + $core_height}]
@@ -128,19 +203,33 @@ set stack_gap [expr {2 * double([lindex [track M4] 1]) / $dbu}]
 set x $core_left
 place_memory [lindex $curve 0] $x [expr {$column_bottom - $stack_gap}] MY
 place_memory [lindex $curve 1] $x [expr {$column_bottom + $curve_height}] MY
-set channel_1 [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $channel}]]
+clear_of_straps [lrange $curve 0 1] 1
 set x [expr {$x + $memory_width + $channel}]
 place_memory [lindex $line 0] $x $column_bottom R0
-set gap [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $back_gap}]]
+clear_of_straps [list [lindex $line 0]] -1
 set x [expr {$x + $memory_width + $back_gap}]
 place_memory [lindex $line 1] $x $column_bottom MY
-set channel_2 [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $channel}]]
+clear_of_straps [list [lindex $line 1]] 1
 set x [expr {$x + $memory_width + $channel}]
 place_memory [lindex $line 2] $x $column_bottom R0
-set channel_3 [list [expr {$x + $memory_width}] [expr {$x + $memory_width + $channel}]]
+clear_of_straps [list [lindex $line 2]] -1
 set x [expr {$core_left + $core_width - $memory_width - double([lindex [track M5] 1]) / $dbu}]
 place_memory [lindex $curve 2] $x [expr {$column_bottom - $stack_gap}] R0
 place_memory [lindex $curve 3] $x [expr {$column_bottom + $curve_height}] R0
+clear_of_straps [lrange $curve 2 3] -1
+
+# Channels and the back gap between the columns as placed
+proc between {west east} {
+  global dbu
+  return [list [expr {double([[$west getBBox] xMax]) / $dbu}] [expr {double([[$east getBBox] xMin]) / $dbu}]]
+}
+set channel_1 [between [lindex $curve 0] [lindex $line 0]]
+set gap [between [lindex $line 0] [lindex $line 1]]
+set channel_2 [between [lindex $line 1] [lindex $line 2]]
+set channel_3 [between [lindex $line 2] [lindex $curve 2]]
+foreach name {channel_1 gap channel_2 channel_3} {
+  puts [format "%s %.3f um" $name [expr {[lindex [set $name] 1] - [lindex [set $name] 0]}]]
+}
 
 # Blockages: none in the gap between the backs of lines 0 and 1; the channels stay free of
 # logic in global placement and take the memories' hold buffers later

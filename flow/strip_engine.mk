@@ -9,8 +9,11 @@ strip_engine_MACRO_HALO = 2.0
 strip_engine_BACK_GAP = 2.0
 strip_engine_TAP_DISTANCE = 25
 
-# Power grid
+# Power grid: a pair of M5 straps each pitch, which the floorplan keeps off the memories' pin edges
 strip_engine_STRAP_PITCH = 4.32
+strip_engine_STRAP_OFFSET = 1.0
+strip_engine_STRAP_WIDTH = 0.12
+strip_engine_STRAP_SPACING = 0.072
 
 # Placement; SLVT cells at most this share in percent, at each level
 strip_engine_SLVT_SHARE = 28
