@@ -444,7 +444,13 @@ rail every 2.56 um, cross every M5 strap of the engine, so an engine is fed on
 each M5 strap every 2.56 um. Over the top it is the chip's M8, taken as one
 strap of each rail every 20 um (a pitch that chip integration must confirm),
 which crosses every group of the top's M7 straps, 2.048 um apart. Each point
-sits on the nearest strap of its rail.
+sits on the nearest strap of its rail, at the via below that strap nearest to
+it, because the drop solver has a node only where a strap meets a via or a
+wire. A point between two vias feeds nothing: on R7 the top's rows of points
+at 10, 70 and 90 um, and six more, carried no current at all. A point with no
+via within half a pitch along its strap is left out, since nothing below it
+draws current there (136 of each rail's engine points on R8, over the back
+gap and the channels beside the memories).
 
 The sign-off command judges each level's own registers, so the project's own
 scripts measure insertion delay and skew of each clock flat across the block
