@@ -124,8 +124,10 @@ foreach port [concat [all_inputs] [all_outputs]] {
     set_dont_touch [[lindex $terms 0] getInst]
     continue
   }
+  # Bus brackets in a cell name would not survive the parasitics' round trip
+  set base [string map {[ _ ] _} [get_name $port]]
   set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-    -buffer_name port_buffer_[get_name $port] -net_name port_net_[get_name $port]]
+    -buffer_name port_buffer_$base -net_name port_net_$base]
   set_dont_touch $buffer
   puts "port [get_name $port]: buffer added at [llength $terms] pins"
 }
