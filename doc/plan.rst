@@ -391,7 +391,12 @@ that it serves, and the three error-line memories singly between lanes 1 and
 2. Columns stand in pairs whose pins face a shared channel, wide enough for
 the five or so hold buffers that each memory input needs. The lanes are
 vertical columns below them, lane 0 at the west, so that the nets between
-lanes stay short.
+lanes stay short. The columns stop 0.912 um short of the core's north edge
+(19 M4 tracks), and with the core margin that leaves a strip of about 2 um
+above them. Nets between channels cross the columns there. With the columns
+flush, run R8's first engine overflowed that strip by three tracks, and the
+router sent a memory enable round the columns' feet, some 360 um, which
+broke the slew limit.
 
 A memory's signal pins all lie on one edge, 24 nm deep, with its M4 supply
 strips starting 24 nm further in. An engine M5 supply strap that crosses that

@@ -39,17 +39,69 @@ proc unwired_nets {} {
   return $names
 }
 
+# Drivers of nets over the slew limit on the extracted wires, one buffer or inverter size up.
+# The router can lead a net between channels round a memory column or through a hairpin, which
+# repair does not see on its own estimate of the wire.
+# Pins within ECO_SLEW_CHECK percent of the limit count too, since sign-off's extraction read
+# some slews a few ps above this one's.
+proc upsize_slew_drivers {} {
+  global env
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\S+\s+([\d.]+)\s+[\d.]+\s+[-\d.]+} $text -> limit]} {
+    return 0
+  }
+  set_max_transition [expr {$limit * (1 - $env(FLOW_ECO_SLEW_CHECK) / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set resized {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {$name in $resized || ![regexp {^(BUF|INV)x(\d+)f?(_ASAP7_75t_\w+)$} $master -> kind drive flavor]} {
+      puts "slew at $pin: driver $name ($master) left as it is"
+      continue
+    }
+    set bigger {}
+    foreach cell [get_lib_cells */${kind}x*$flavor] {
+      set candidate [get_name $cell]
+      if {[regexp "^${kind}x(\\d+)f?$flavor\$" $candidate -> size] && $size > $drive
+          && ($bigger eq {} || $size < [lindex $bigger 0])} {
+        set bigger [list $size $candidate]
+      }
+    }
+    if {$bigger eq {}} {
+      puts "slew at $pin: no larger cell than $master"
+      continue
+    }
+    replace_cell $inst [lindex $bigger 1]
+    lappend resized $name
+    puts "slew at $pin: $name $master to [lindex $bigger 1]"
+  }
+  return [llength $resized]
+}
+
 # A round aims at setup misses only, since that margin was kept in hand before routing. Hold
 # keeps ECO_HOLD_MARGIN, because sign-off's extraction read hold at the memory inputs about
 # 10 ps worse than this one. Where ROUTED_LIMITS is
 # set, limits are repaired too, with the slew margin, because the router can lead a new net round
-# the memories. Rounds go on while they change cells, up to ECO_ROUNDS.
+# the memories. Each round starts by upsizing the drivers of the nets that the extracted wires
+# still put over the slew limit. Rounds go on while they change cells, up to ECO_ROUNDS.
 lassign [split $dfm_signal_layers -] bottom top
 set rounds 0
 set changed 1
 while {$changed && $rounds < $env(FLOW_ECO_ROUNDS)} {
   remove_fillers
   set before [cell_masters]
+  upsize_slew_drivers
   global_route -start_incremental
   if {$env(FLOW_ROUTED_LIMITS)} {
     repair_design -slew_margin $env(FLOW_SLEW_MARGIN) {*}$env(FLOW_REPAIR_DESIGN)

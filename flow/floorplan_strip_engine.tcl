@@ -191,7 +191,10 @@ proc clear_of_straps {insts direction} {
 set channel [expr {($core_width - 5 * $memory_width - $back_gap) / 3}]
 set core_left $margin
 set core_top [expr {$margin + $core_height}]
-set column_bottom [expr {$core_top - $column_height}]
+# The columns stop a little below the core's north edge. Nets between channels cross above them
+# on M2 and M4, and with the columns flush that strip overflowed and sent some of them round the
+# columns' feet, 300 um and more.
+set column_bottom [expr {$core_top - $env(FLOW_TOP_CHANNEL) - $column_height}]
 puts [format "memory channels %.2f um, at least %.2f um" $channel $least_channel]
 
 # The two curve memories of a pair cannot abut: each has its first pin 48 nm from its lower

@@ -21,8 +21,9 @@ ink_split_PLACE_DENSITY = 0.6
 
 # Clock tree, route and ECO: slack kept in hand at both corners (ps), global-route capacity held
 # back on the signal layers, slew limit kept in hand (percent), longest unbuffered wire ahead of
-# routing (um, 0 for none), most ECO rounds and the hold slack that they keep (ps), and whether
-# limits are repaired again on the routes.
+# routing (um, 0 for none), most ECO rounds, how near the slew limit the ECO upsizes a driver
+# (percent), the hold slack that the rounds keep (ps), and whether limits are repaired again on
+# the routes.
 # Hold keeps 30 ps at the top: flat timing, with each engine's real tree in place of its view,
 # read the scan port paths 13 ps worse than the top alone.
 ink_split_SETUP_MARGIN = 10
@@ -31,6 +32,7 @@ ink_split_ROUTE_ADJUSTMENT = 0.25
 ink_split_SLEW_MARGIN = 20
 ink_split_MAX_WIRE_LENGTH = 150
 ink_split_ECO_ROUNDS = 3
+ink_split_ECO_SLEW_CHECK = 5
 ink_split_ECO_HOLD_MARGIN = 12
 
 # A buffer in front of each engine's clock pin, after the tree (see flow/cts.tcl)
