@@ -1,6 +1,6 @@
 # Continuous integration, the README's test command: sign-off of the sources and the bench,
 # the flow at full size through GDS, the early sign-off of each placed level, the routed layouts,
-# the floorplan check and the equivalence of the routed engine netlist with its RTL
+# the floorplan check and the equivalence of both levels' routed netlists with their RTL
 
 SIGNOFF_OUT = build/signoff
 CI_STAGE ?= 5_place
