@@ -448,7 +448,9 @@ Over an engine the grid above is the top's, whose M6 straps, a group of each
 rail every 2.56 um, cross every M5 strap of the engine, so an engine is fed on
 each M5 strap every 2.56 um. Over the top it is the chip's M8, taken as one
 strap of each rail every 20 um (a pitch that chip integration must confirm),
-which crosses every group of the top's M7 straps, 2.048 um apart. Each point
+which crosses every group of the top's M7 straps, 1.024 um apart. The top is
+fed on every second group, 2.048 um apart, which errs on the safe side and
+keeps the sign-off check's run time within bounds. Each point
 sits on the nearest strap of its rail, at the via below that strap nearest to
 it, because the drop solver has a node only where a strap meets a via or a
 wire. A point between two vias feeds nothing: on R7 the top's rows of points

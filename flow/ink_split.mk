@@ -9,9 +9,11 @@ ink_split_MACRO_HALO = 2.0
 ink_split_TAP_DISTANCE = 25
 
 # Power grid: M6 and M7 straps on the free tracks between kept ones, a group of each net every
-# so many tracks (a multiple of the kept tracks' step); V5 cut pitch across an M5 strap (um)
+# so many tracks (a multiple of the kept tracks' step); V5 cut pitch across an M5 strap (um).
+# M7 has a group every 16 tracks: with one every 32, the M7 straps between the chip's feed rows,
+# 20 um apart, put the top alone at 1.54% of drop on VDD, and at 1.19% with 16.
 ink_split_M6_STRAP_TRACKS = 40
-ink_split_M7_STRAP_TRACKS = 32
+ink_split_M7_STRAP_TRACKS = 16
 ink_split_M5_STRAP_PITCH = 4.32
 ink_split_V5_CUT_PITCH = 0.058
 

@@ -50,7 +50,9 @@ proc track_straps {layer period} {
       for {set offset 1} {$offset < $every} {incr offset} {
         set index [expr {$base + $gap * $every + $offset}]
         set center [lindex $tracks $index]
-        if {$center - $half < $low || $center + $half > $high} {
+        # A strap within a pitch of the core's edge would get no via, whose metal would pass
+        # the ends of the straps across it
+        if {$center - [$metal getPitch] < $low || $center + [$metal getPitch] > $high} {
           continue
         }
         set box [expr {$horizontal ? [list $start [expr {$center - $half}] $end [expr {$center + $half}]] \
