@@ -394,7 +394,7 @@ vertical columns below them, lane 0 at the west, so that the nets between
 lanes stay short. The columns stop 0.912 um short of the core's north edge
 (19 M4 tracks), and with the core margin that leaves a strip of about 2 um
 above them. Nets between channels cross the columns there. With the columns
-flush, run R8's first engine overflowed that strip by three tracks, and the
+flush, the strip overflowed by three tracks on a trial layout, and the
 router sent a memory enable round the columns' feet, some 360 um, which
 broke the slew limit.
 
@@ -456,8 +456,8 @@ it, because the drop solver has a node only where a strap meets a via or a
 wire. A point between two vias feeds nothing: on R7 the top's rows of points
 at 10, 70 and 90 um, and six more, carried no current at all. A point with no
 via within half a pitch along its strap is left out, since nothing below it
-draws current there (136 of each rail's engine points on R8, over the back
-gap and the channels beside the memories).
+draws current there (about 145 of each rail's 1,535 engine points on R8, over
+the back gap and the channels beside the memories).
 
 The sign-off command judges each level's own registers, so the project's own
 scripts measure insertion delay and skew of each clock flat across the block
