@@ -20,6 +20,14 @@ R5 trial             (037bcf4)     strip_engine  route      n/a        n/a      
 R6 trial             (037bcf4)     strip_engine  GDS        +35.2      +2.9        287       0      17,360
 R7 final             f264944       strip_engine  GDS        +31.8      +19.2       263       0      17,360
 R7 final             f264944       ink_split     GDS        +65.7      +26.1       237       0      174,460
+T1 trial             (7bd5881)     strip_engine  GDS        +28.3      +18.8       n/a       0      17,360
+T1 trial             (7bd5881)     ink_split     GDS        n/a        n/a         n/a       0      174,460
+T2 trial             (4485689)     strip_engine  GDS        +33.5      +19.1       301       0      17,360
+T2 trial             (4485689)     ink_split     GDS        +75.5      +24.9       214       0      174,460
+T3 trial             (61c123a)     ink_split     GDS        +61.3      +25.1       201       0      174,460
+T4 trial             (18c6ecf)     ink_split     GDS        +64.8      +26.9       237       0      174,460
+R8 final             c45511e       strip_engine  GDS        +35.7      +19.2       296       0      17,360
+R8 final             c45511e       ink_split     GDS        +63.7      +25.4       201       0      174,460
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 
 TNS was 0 at every level and stage listed. R1 ran on the tree that became
@@ -30,6 +38,14 @@ point, and R6 is the gap that the floorplan then took. R7 was built in a
 build folder of its own at commit f264944, whose flow files HEAD still has,
 and ``make all`` afterwards found nothing to redo. Each R run's figures are
 in ``build/flow/LEVEL/reports/STAGE.rpt``.
+
+The trials of the third pass ran in build folders of their own on the tree
+that became the commit in parentheses: T1 with the straps kept off the
+memories' pin edges, T2 with a 0.96 um strip above the memory columns (later
+0.912 um) and the ECO's upsizing, T3 with the denser M7 straps on T2's
+engine, and T4 with the trunk routed first on R7's placement. R8 is the
+layout of ``make signoff`` from a clean checkout of commit c45511e
+(``third-pass.rst``).
 
 Sign-off runs
 -------------
@@ -74,6 +90,22 @@ at 16:37
 again                  folder
 ``top_levels``         R7, default   ink_split     levels passes; each engine counted at 63.37 mW
                        folder
+``so_drc_r8``          T1            ink_split     drc: nothing beyond the stock rules on 357 of 1785
+                                                   windows (fails only on the stale pending row)
+``strip_engine``       T1            strip_engine  FAIL: electrical (``hold9609/A`` 0.381 ns, seven pins
+                                                   0.3 ps over 0.32 ns); 27 passed
+``so_ir_r8``           T1            ink_split     ERROR: ir (port buffer names with brackets)
+``strip_engine``       T2            strip_engine  PASS: 28 passed
+``so_ir_r8b``          T2            ink_split     ir 1.54% on VDD, the top alone (flow folder named by
+                                                   variable, so no engine power); stopped after VDD
+``so_ir``              T2, folder    ink_split     ir 3.55% on VDD with the engines' 531 mW; stopped
+                       of its own                  after VDD
+``so_ir_m7``           T3            ink_split     ir 1.19% on VDD, the top alone; stopped after VDD
+``strip_engine``       R8            strip_engine  PASS: 27 passed, figures recorded in ``signoff.csv``
+``engine_drc_seed2``,  R8            strip_engine  drc passes on two more draws of 39 of 192 windows
+``engine_drc_seed3``
+``ink_split``          R8            ink_split     OPEN: ir (1.82% VDD, 1.88% VSS at an engine's node);
+                                                   28 passed, figures recorded in ``signoff.csv``
 =====================  ============  ============  ========================================================
 
 CI
@@ -89,10 +121,10 @@ with all 19 bad inputs caught. Coverage (added to CI at the RTL freeze) passed i
 19 s. A run from an empty build folder also rebuilds both
 levels, which took 6 to 10 minutes at four threads in the flow's own runs.
 
-The CI command has not been run again on the second pass's commits. Its
-parts ran one at a time on R7: the flow, the sign-off checks of both levels
-(``strip_engine``, ``ink_split`` and its two other parts), the floorplan check
-with its bad inputs, and the RTL bench with ``reset_start``.
+On this pass ``.ci/run`` ran on this machine at commit c45511e, in a clean
+checkout with an empty build folder and an empty home folder, from 01:17 to
+01:49 (31 min 42 s). Every step passed, the equivalence checker now at both
+levels (800 and 1,639 points).
 
 RTL freeze
 ----------
@@ -117,3 +149,6 @@ Records
 - ``second-pass.rst``: resets, the engine's memory gap, hold margins, the
   top's scan ports, ECO and clock tree, the IR feed, and the final runs on R7
   (R5 to R7).
+- ``third-pass.rst``: the memories' pin edges, slew round the memory columns,
+  feed points on vias, the top's M7 straps, trunk and equivalence, and the
+  final run R8 of ``make signoff`` (T1 to T4, R8).

@@ -67,25 +67,36 @@ straps and carried no current at all::
 The top with the engines' 531 mW then read 5.29% on VDD. Each point now sits
 on the via below its strap nearest to it (at most 1.18 um away).
 
+The check solves each rail twice and judges the second solve. The trials'
+figures below are from the first solve's log, read before the check ended, so
+they are higher than the check's own figure: on R8 the first solve read
+2.65% on VDD and the check judged 1.82%.
+
 =====================================  =========  ==============  ===========
-Trial                                  Power      M7 groups       VDD drop
+Trial, first solve                     Power      M7 groups       VDD drop
 =====================================  =========  ==============  ===========
 R7, old feed points                    531 mW     every 32        5.29%
 T2, feed on vias, top alone            23.7 mW    every 32        1.54%
 T2, feed on vias, with the engines     531 mW     every 32        3.55%
 T3, feed on vias, top alone            24.0 mW    every 16        1.19%
+R8, with the engines                   532 mW     every 16        2.65%
 =====================================  =========  ==============  ===========
+
+On R8 the check judged 1.82% on VDD and 1.88% on VSS, both at an engine's own
+node, where the worst pin of the top's own cells was at 1.13%.
 
 The top alone was limited by the thin M7 straps (one track, 12.5 ohm/um),
 which carry the current between the chip's feed rows 20 um apart. With a
-group of each rail every 16 M7 tracks the top alone is under its 1.5%, and
-the top still routed clean with setup +61.3 ps in the flow.
+group of each rail every 16 M7 tracks the top alone read 1.19% in the first
+solve, and the top still routed clean with setup +61.3 ps in the flow.
 
 With the engines on, the current that the solver draws from each engine
 enters its M5 pins in three narrow rows, not over its area. On T2, of engine
 0's 90 mA, 40.6 mA crossed the V5 cuts between y = 250 and 270 um (its
 centre row is at 263.7 um) and 26.3 mA between 320 and 340 um (near its north
-edge), and the V5 cuts over the rest of the engine carried little. An engine
+edge), and the V5 cuts over the rest of the engine carried little. R8's
+judged solve shows the same: of the 102 mA that crossed the V5 cuts over
+engine 0, 67 mA did so between 260 and 270 um and between 330 and 340 um. An engine
 draws its current through every crossing of the top's M6 straps with its M5
 pins, so the solver's figure with the engines is pessimistic. No own check
 of the drop with the engines' current spread over their pins has been
@@ -127,3 +138,43 @@ enable pin is traced to ``scan_en``. On R7 the engine proved 800 of 800
 points and the top 1,639 of 1,639, against no answer after 1,195 s before.
 The scan path is left to the scan shift simulation, and why the checker needs
 the plain flops at the top and not in the engine is not known.
+
+Final run R8
+------------
+
+``make signoff`` ran on a clean checkout of commit c45511e from 00:10, with
+the build folder empty. The flow rebuilt both levels in seven minutes, and
+the engine's run ended::
+
+    SIGNOFF PASS strip_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's run ended::
+
+    OPEN  ir           0 of 2 items passed, 9310 s
+            fail drop/VDD: 1.8239 % (at most 1.5), 12.8 mV at u_engine4 (61.452, 80.595)
+            fail drop/VSS: 1.879 % (at most 1.5), 13.2 mV at u_engine4 (61.26, 80.595)
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN ink_split (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its other figures were setup +57.0 ps at SS, hold +24.4 ps at FF, 532.5 mW
+with the engines (24.0 mW of the top's own), the deck clean on 357 of 1,785
+windows, and mutants 29 of 30 and 16 of 20 (the five survivors of
+``mutants.rst``). The ir check took 9,310 s, most of the run's time.
+The project's checks then ran on the same build:
+floorplan, scan shift, four-state, SLVT (4.2% and 1.8%), flat timing (setup
++44.7 ps at SS and hold +18.6 ps at FF, in both modes), clock tree (core_clk
+at 428.4 to 471.1 ps at SS, 42.7 ps of skew across the block, 28.4 ps inside
+an engine, the top's registers within 28.8 ps of the engines' mean), DFM
+(5 items at each level, the trunk 90.6 um off M6 and M7, all pin access) and
+the IR sum::
+
+    PASS ir VDD: strip_engine 0.52% + ink_split 1.82% = 2.34% (at most 3%)
+    PASS ir VSS: strip_engine 0.49% + ink_split 1.88% = 2.37% (at most 3%)
+    signoff scripts: all passed
+    make signoff: all passed
+
+``make signoff`` passes with the top open, because an OPEN verdict exits 0.
+
+Two more draws of the engine's deck (``--seed`` 2 and 3, 39 of 192 windows
+each) passed as well. The equivalence checker proved R8's netlists, 800 of
+800 points in the engine and 1,639 of 1,639 in the top.
