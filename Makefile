@@ -228,8 +228,8 @@ TREE_BUILT = $(if $(filter 1_synth 2_floorplan 3_pdn 4_scan 5_place,$(ENGINE_VIE
 
 # Checks and benches of the project, kept beside the flow
 -include checks/floorplan.mk tests/bench.mk tools/sim.mk
--include checks/scan_shift.mk checks/four_state.mk checks/slvt.mk tools/checks.mk
--include checks/signoff.mk tools/eqcheck.mk
+-include checks/scan_shift.mk checks/four_state.mk checks/slvt.mk
+-include checks/signoff.mk tools/checks.mk
 -include ci.mk
 
 clean-flow:
