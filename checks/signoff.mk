@@ -27,12 +27,29 @@ signoff-scripts-fails:
 
 # Every level from RTL to GDS, the sign-off command whole at each level (engine first, since the
 # top needs its verdict), then the project's scripts. Each part runs whatever failed before it.
+# The design is signed off only when both levels end SIGNOFF PASS and every script passes, so an
+# OPEN level (one with a pending item) fails this target too.
+SIGNOFF_LOGS ?= build/logs
+SIGNOFF_JOBS.$(ENGINE) ?= 8
+SIGNOFF_JOBS.$(TOP) ?= 4
+
+# One level's whole run; its verdict line goes to LEVEL.verdict
+define signoff_level
+signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS.$(1)) --record 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+{ grep -o '^SIGNOFF [A-Z]* $(1)' $(SIGNOFF_LOGS)/$(1).log || echo "no verdict $(1)"; } | tail -1 > $(SIGNOFF_LOGS)/$(1).verdict; \
+grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$(1).verdict || { status=1; failed="$$failed $(1)"; };
+endef
+
 .PHONY: signoff
 signoff:
-	@status=0; failed=""; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.verdict; status=0; failed=""; \
 	$(MAKE) --no-print-directory all || { status=1; failed="$$failed flow"; }; \
-	signoff run signoff/strip_engine.toml -j 8 --record || { status=1; failed="$$failed strip_engine"; }; \
-	signoff run signoff/ink_split.toml -j 4 --record || { status=1; failed="$$failed ink_split"; }; \
-	$(MAKE) --no-print-directory signoff-scripts || { status=1; failed="$$failed scripts"; }; \
-	if [ $$status = 0 ]; then echo "make signoff: all passed"; else echo "make signoff: FAIL$$failed"; fi; \
+	$(call signoff_level,$(ENGINE)) \
+	$(call signoff_level,$(TOP)) \
+	if $(MAKE) --no-print-directory signoff-scripts; then scripts="all passed"; \
+	else scripts="FAIL"; status=1; failed="$$failed scripts"; fi; \
+	for level in $(ENGINE) $(TOP); do echo "make signoff: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
+	echo "make signoff: project scripts $$scripts"; \
+	if [ $$status = 0 ]; then echo "make signoff: the design is signed off"; \
+	else echo "make signoff: NOT signed off, open:$$failed"; fi; \
 	exit $$status
