@@ -1,9 +1,9 @@
 # Project scripts of make signoff, included by the Makefile after the other checks
 
-include checks/flat_timing.mk checks/clock_tree.mk checks/dfm_report.mk checks/ir_sum.mk
+include checks/flat_timing.mk checks/clock_tree.mk checks/dfm_report.mk checks/ir_sum.mk checks/ir_spread.mk
 
 SIGNOFF_SCRIPTS = check-floorplan check-scan check-four-state check-slvt check-flat-timing check-clock-tree \
-	check-dfm check-ir
+	check-dfm check-ir check-ir-spread
 
 .PHONY: signoff-scripts signoff-scripts-fails
 
