@@ -7,11 +7,11 @@ SIM_DIR ?= build/sim
 # The bench's random start state in Verilator becomes the simulator's own option
 sim_args = $(subst +verilator+rand+reset+2,--two-state=random:$(2) --two-state-module ink_split,$(1))
 
-$(SIM_DIR)/top.f: $(BENCH_RTL) $(BENCH_MODELS) model/ink_split_model.sv tb/ink_split_tb.sv
+$(SIM_DIR)/top.f: $(BENCH_RTL) $(BENCH_MODELS) model/ink_split_model.sv tb/strip_engine_checks.sv tb/ink_split_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
-$(SIM_DIR)/engine.f: $(BENCH_ENGINE_RTL) $(BENCH_MODELS) model/ink_split_model.sv tb/strip_engine_lanes2_tb.sv
+$(SIM_DIR)/engine.f: $(BENCH_ENGINE_RTL) $(BENCH_MODELS) model/ink_split_model.sv tb/strip_engine_checks.sv tb/strip_engine_lanes2_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $^ > $@
 
