@@ -48,6 +48,7 @@
     "top": "ink_split_tb",
     "files": [
       "model/ink_split_model.sv",
+      "tb/strip_engine_checks.sv",
       "tb/ink_split_tb.sv"
     ],
     "inc": [],

@@ -41,6 +41,7 @@
       "rtl/drop_merger.sv",
       "rtl/ink_split.sv",
       "model/ink_split_model.sv",
+      "tb/strip_engine_checks.sv",
       "tb/ink_split_tb.sv"
     ],
     "inc": [],

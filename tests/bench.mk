@@ -41,12 +41,12 @@ BENCH_ENGINE = $(BENCH_DIR)/engine/bench
 
 bench-build: $(BENCH_TOP) $(BENCH_ENGINE)
 
-$(BENCH_TOP): $(BENCH_RTL) $(BENCH_MODELS) model/ink_split_model.sv tb/ink_split_tb.sv
+$(BENCH_TOP): $(BENCH_RTL) $(BENCH_MODELS) model/ink_split_model.sv tb/strip_engine_checks.sv tb/ink_split_tb.sv
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(VERILATOR_BENCH) --top-module ink_split_tb --Mdir $(@D) -o bench $^
 
-$(BENCH_ENGINE): $(BENCH_ENGINE_RTL) $(BENCH_MODELS) model/ink_split_model.sv tb/strip_engine_lanes2_tb.sv
+$(BENCH_ENGINE): $(BENCH_ENGINE_RTL) $(BENCH_MODELS) model/ink_split_model.sv tb/strip_engine_checks.sv tb/strip_engine_lanes2_tb.sv
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	$(VERILATOR_BENCH) --top-module strip_engine_lanes2_tb --Mdir $(@D) -o bench $^
