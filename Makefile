@@ -215,6 +215,19 @@ $(BUILD)/%/final.png: flow/picture.py $(BUILD)/%/final.gds $(KLAYOUT_PROPERTIES)
 	$(PYTHON) flow/picture.py --gds $(@D)/final.gds --properties $(KLAYOUT_PROPERTIES) --out $@ \
 		> $(@D)/logs/final_png.log 2>&1 || { tail -20 $(@D)/logs/final_png.log; false; }
 
+# Floorplan pictures from the final DEF, cells coloured by unit; the top draws its engines from
+# the engine's DEF and writes a small copy without legend for the README
+FLOORPLAN_OPTIONS.$(ENGINE) = --straps M5 --width 1800
+FLOORPLAN_OPTIONS.$(TOP) = --straps M6 M7 --width 2400 --inside $(BUILD)/$(ENGINE)/final.def \
+	--thumbnail $(BUILD)/$(TOP)/floorplan_small.png
+FLOORPLAN_INPUTS.$(TOP) = $(BUILD)/$(ENGINE)/final.def
+.PHONY: floorplans
+floorplans: $(LEVELS:%=$(BUILD)/%/floorplan.png)
+$(BUILD)/%/floorplan.png: flow/floorplan_picture.py $(BUILD)/%/final.def $$(LEFS.$$*) $$(FLOORPLAN_INPUTS.$$*)
+	$(PYTHON) flow/floorplan_picture.py --def $(@D)/final.def --lefs $(LEFS.$*) --memories $(MEMORIES) \
+		$(FLOORPLAN_OPTIONS.$*) --out $@ > $(@D)/logs/floorplan_png.log 2>&1 \
+		|| { tail -20 $(@D)/logs/floorplan_png.log; false; }
+
 # Engine views for the top: the abstract, and Liberty written with one corner loaded at a time
 $(BUILD)/$(ENGINE)/stamps/views: private STAMP_WORDS += $(ENGINE_VIEWS_FROM)
 $(BUILD)/$(ENGINE)/stamps/views: flow/views.tcl flow/load.tcl flow/$(ENGINE).mk $(BUILD)/$(ENGINE)/$(ENGINE_VIEWS_FROM).odb \
