@@ -391,7 +391,10 @@ that it serves, and the three error-line memories singly between lanes 1 and
 2. Columns stand in pairs whose pins face a shared channel, wide enough for
 the five or so hold buffers that each memory input needs. The lanes are
 vertical columns below them, lane 0 at the west, so that the nets between
-lanes stay short. The columns stop 0.912 um short of the core's north edge
+lanes stay short. The placer does not keep to that: no region holds a lane,
+and in R8 each lane lies in two or three patches across the engine's width,
+interleaved with its neighbours (``doc/strip_engine_floorplan.png``). Timing
+and routing closed that way, so no fences were added. The columns stop 0.912 um short of the core's north edge
 (19 M4 tracks), and with the core margin that leaves a strip of about 2 um
 above them. Nets between channels cross the columns there. With the columns
 flush, the strip overflowed by three tracks on a trial layout, and the
@@ -430,12 +433,40 @@ Clock skew            120 ps across the block, 60 ps inside an engine, the top's
                       registers within 60 ps of the engines' mean
 Static IR drop        3% a rail in all, 1.5% inside an engine and 1.5% in the top,
                       with 3 mW a curve memory and 5 mW an error-line memory, and
-                      each engine's whole power from its own run drawn at its pins
-                      in the top's analysis
+                      at the top each engine's cells drawing their power from its
+                      own run through the engine's own grid
 SLVT                  at most 28% of cells at each level
-Size                  about 38,000 instances an engine and 28,000 in the top at
-                      ``LANES = 4``
+Size                  23,983 cells an engine and 29,780 in the top after synthesis
+                      at ``LANES = 4``, its largest value (see below)
 ====================  ==================================================================
+
+The plan first estimated 38,000 instances an engine and 28,000 in the top.
+The engine came out smaller because the allocator's prepare stage registers
+``a + E`` once for each ink and forms the 30 prepared terms in the stage
+after it, which saves about 1,500 flops against the estimate. The top came
+out larger, mostly because of the 32-entry output buffer (about 12,000
+cells). The table gives the instances as placed in R8's routed databases.
+The whole block counts each engine once for each of its eight copies.
+
+=================================  ============  ===========  =============
+Instances as placed (R8)           An engine     Top's own    Whole block
+=================================  ============  ===========  =============
+Logic                              25,304        29,836       232,268
+Repair buffers                     4,314         18,053       52,565
+Clock tree buffers                 178           374          1,798
+Memories                           7             none         56
+Without taps, fill and tree        29,625        47,889       284,889
+Without taps and fill              29,803        48,263       286,687
+With taps, without fill            32,657        61,239       322,495
+With taps and fill                 173,535       679,730      2,068,010
+=================================  ============  ===========  =============
+
+Against the estimate of about 330,000 instances in the requirements, the
+block has 286,687 without taps and fill, and 322,495 with taps. Logic
+counts the gates that setup repair resized or remapped (3,221 in each engine
+and 366 in the top). Most of the top's repair buffers hold the paths into
+and out of the engines' pins. The top's column also counts its eight
+engine instances in the last row.
 
 The input register sits at the west edge, since 430 ps leaves about 490 ps
 for the path to it, and the output register at the east edge. The spine's
@@ -458,6 +489,20 @@ at 10, 70 and 90 um, and six more, carried no current at all. A point with no
 via within half a pitch along its strap is left out, since nothing below it
 draws current there (about 145 of each rail's 1,535 engine points on R8, over
 the back gap and the channels beside the memories).
+
+The sign-off command's ir check gives each engine at the top its whole power,
+and its solver attaches that current at the centre of each rectangle of the
+engine's supply pins in the abstract. The abstract writes each M5 strap as
+the strap and two small squares at its ends, so the current enters the top's
+grid along the engine's bottom edge, middle and top edge. On R8, of the
+current that crossed the V5 cuts over engine 0, 43.5 mA did so within 5 um of
+the straps' middle and 57.6 mA within 10 um of their ends, out of 136.7 mA,
+although every one of the 26 VDD straps has a cut at each of the 59 M6 groups
+over the engine. In the engine's own run, by contrast, the current enters its
+M5 straps all along them, 3 to 4 mA every 10 um over the logic and 8 mA over
+the memories. That check therefore reads 1.82% on VDD, and the top's drop is
+judged by the project's own check with every engine flattened into the top
+(0.78% on R8).
 
 The sign-off command judges each level's own registers, so the project's own
 scripts measure insertion delay and skew of each clock flat across the block
