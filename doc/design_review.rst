@@ -179,5 +179,9 @@ their ``+test=`` plusarg (tb/ink_split_tb.sv).
        the engine's own run (its memories and logic, from the sustained
        workload) at its supply pins. The plan's budget now says so, and the
        IR sum fails where the top's macro power is missing or short of eight
-       engines.
-     - ``make check-ir`` (item engine power) and its bad cases
+       engines. Sign-off's solver draws that power at the centres of the
+       abstract's pin rectangles, so the top's drop is also judged with
+       every engine's cells and grid flattened into the top, at the powers
+       of the engine's own run.
+     - ``make check-ir`` (item engine power), ``make check-ir-spread`` and
+       their bad cases
