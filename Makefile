@@ -243,6 +243,7 @@ TREE_BUILT = $(if $(filter 1_synth 2_floorplan 3_pdn 4_scan 5_place,$(ENGINE_VIE
 -include checks/floorplan.mk tests/bench.mk tools/sim.mk
 -include checks/scan_shift.mk checks/four_state.mk checks/slvt.mk
 -include checks/signoff.mk tools/checks.mk
+-include flow/handoff.mk flow/handoff_timing.mk
 -include ci.mk
 
 clean-flow:
