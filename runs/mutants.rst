@@ -89,3 +89,49 @@ The six engine survivors do not change the ports.
 105  reset of the error line's request pipe        The pipe empties before any page can start, and
      removed                                       real data overwrites what a stray write leaves.
 ===  ============================================  ==============================================
+
+Assertions for the survivors
+----------------------------
+
+Where a survivor's argument is a property of the design, the bench now
+states it as an assertion on the design's state, under ``BENCH_WHITE_BOX``
+(``tb/ink_split_tb.sv`` and the checkers that ``tb/strip_engine_checks.sv``
+binds into every lane, error line and engine control). ``make bench``, ``make
+bench-engine``, ``make sim`` and ``make sim-engine`` passed with them on the
+frozen RTL. Each assertion was then tried once on a copy of the RTL with the
+survivor's change made by hand, outside the repository.
+
+=========  ======================  ==================================================  =======================
+Survivor   Assertion               States                                              On the mutated copy
+=========  ======================  ==================================================  =======================
+top 0      ``page_start_idle``     a page start finds every engine's live flag low     does not fire: the
+                                                                                       flags are low at every
+                                                                                       reachable page start,
+                                                                                       so the mutant's state
+                                                                                       equals the design's
+top 92     ``abandoned_set``,      the flag is high in the cycle after one with no     fires in ``workload``
+           ``abandoned_answer``    request and no curve access; an engine's answer     and ``reg_reset``
+                                   never finds it high under a new request
+top 100    ``column_reset``,       every column counter is 0 one edge into reset;      fires in ``core_reset``
+           ``column_reload``       a row's first advance carries its first flag        and ``reset_min``
+top 104    ``threshold_word``      each threshold equals the last word sent to its     fires in ``registers``
+                                   own address                                         and ``bubbles``
+engine 7   ``curve_memory_idle``   a curve memory's enable is high only for a lookup   fires in ``workload``
+                                   or a curve read or write
+engine 104 ``lane_valid_reset``    every lane valid flag is 0 one edge into reset      fires in ``core_reset``
+                                                                                       and ``reset_min``
+engine 105 ``error_pipes_reset``   the error line's pipes are empty one edge into      fires in ``core_reset``
+                                   reset                                               and ``reset_min``
+=========  ======================  ==================================================  =======================
+
+The sign-off command's mutants check does not see these assertions, so its
+counts above stand. Its design benches do not reach inside the design, its
+extra runs at the top cannot, because it flattens the design, and at the
+engine level the flattened engine leaves the checkers no module to bind to.
+Every survivor therefore stays listed with its reason. Two descriptions in
+the tables above are loose: mutant 92 holds the flag's next value at 0, so
+the flag is never set rather than never cleared, and mutant 105 removes the
+reset of the share pipe's valid flag (``pipe_valid``), where the request pipe
+was named. The reset assertions fire only in runs that reset the core in
+the middle of traffic (``core_reset``, ``reset_min``, ``reset_edge``), since
+the engine bench resets only between pages.
