@@ -64,6 +64,7 @@ $(TIMING_WORK)/stamps/routed_%: $(ROUTED_INPUTS) $(TIMING_WORK)/stamps/built FOR
 	$(call timing_stamp)
 
 $(HANDOFF)/$(TOP)_%.lib: $(TIMING_WORK)/stamps/model_%
+	@mkdir -p $(@D)
 	$(call timing_session,model_$*,flow/handoff_timing.tcl,$(call routed_settings,$*,model,$@))
 
 $(TIMING_WORK)/routed_%.tcl: $(TIMING_WORK)/stamps/routed_%
@@ -87,6 +88,7 @@ $(TIMING_WORK)/compare_%.txt: $(HANDOFF)/$(TOP)_%.lib $(TIMING_WORK)/routed_%.tc
 	$(call timing_session,compare_$*,flow/handoff_wrapper.tcl,$(call wrapper_settings,$*,compare,$<,$@))
 
 $(HANDOFF)/timing_compare.txt: $(TIMING_VIEWS:%=$(TIMING_WORK)/compare_%.txt)
+	@mkdir -p $(@D)
 	@{ echo "Worst slack (ps) of each port group of $(TOP): the routed block, and its Liberty abstract"; \
 	  echo "around one instance in a wrapper under the same port constraints. The difference is the"; \
 	  echo "abstract's slack less the routed block's, so a positive one is optimism of the abstract."; \
@@ -123,6 +125,7 @@ $(TIMING_CLOCK_SESSIONS:%=handoff-clock-%): handoff-clock-%: $(LEVELS:%=flat-inp
 	@$(call clock_session,$(call flat_mode,$*),$(call flat_corner,$*),$(TIMING_WORK)/clock/$*)
 
 $(HANDOFF)/clock_report.txt: $(TIMING_CLOCK_SESSIONS:%=handoff-clock-%)
+	@mkdir -p $(@D)
 	@{ echo "Clock insertion (ps) of $(TOP), timed flat with every engine's own netlist and parasitics:"; \
 	  echo "the late arrival of the rising edge at the clock pins of the registers on port paths and of"; \
 	  echo "all registers (memories and the divider's gate left out), their spread across the block and"; \
