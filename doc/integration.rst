@@ -6,8 +6,10 @@ holds the eight ``strip_engine`` instances and the distributor, drop merger,
 register block and clock logic around them. The function is given in the
 specification (Ink split and drop allocator) and the ports and registers in
 the interface document (Interface of the ink split block). Every figure here
-comes from run R8, the routed layout of both levels with its full sign-off.
-A release run will repeat R8, and its figures will then replace these.
+comes from run R9, the release run of both levels with its full sign-off
+and the hand-off (``runs/release.rst``). R9 rebuilt the same layout as the
+earlier run R8, byte for byte, so the figures that were first taken on R8
+hold for it too.
 
 Outline and pins
 ----------------
@@ -29,7 +31,7 @@ outline. Pins on the west and east edges are M4 (84 x 24 nm) and M6
 (70 x 32 nm), and pins on the south edge are M5 (24 x 84 nm) and M7
 (32 x 70 nm). A bus alternates its bits between its two layers, and pins of
 one layer stand two tracks apart. No pin sits on a kept track, and the north
-edge has no pins. The table gives the pin centres from the hand-off LEF of R8.
+edge has no pins. The table gives the pin centres from the hand-off LEF of R9.
 
 ===================================  =====  ================  ===================  ==========================
 Ports                                Edge   Layers (pins)     Centres (um)         Order
@@ -74,7 +76,7 @@ Ports                                Edge   Layers (pins)     Centres (um)      
 
 The south group spans 10.5 um in the middle of the south edge, and the
 ports follow each other west to east in the order of the table. The hand-off
-read-back on R8 found each of the 796 signal pins over a GDS pin shape and
+read-back on R9 found each of the 796 signal pins over a GDS pin shape and
 label of its name on its layer, on the outline, and with the same name and
 direction as the netlist port.
 
@@ -105,7 +107,7 @@ inside an engine and 1.5% in the top. The memories' power in these figures
 is estimated (see Power).
 
 ===============================  ================  ================  =====  =================================
-Static drop (R8)                 VDD               VSS               Share  Source
+Static drop (R9)                 VDD               VSS               Share  Source
 ===============================  ================  ================  =====  =================================
 Engine alone                     0.52% (3.63 mV)   0.49% (3.45 mV)   1.5%   sign-off, ``strip_engine``
 Top, engines flattened into it   0.784% (5.49 mV)  0.748% (5.24 mV)  1.5%   project check ``check-ir-spread``
@@ -143,7 +145,7 @@ M6     east-west    5,383   5      1,077  y 0.016           y 344.336        0.3
 M7     north-south  7,913   4      1,979  x 0.016           x 506.384        0.256
 =====  ===========  ======  =====  =====  ================  ===============  =========
 
-The kept-tracks report of R8 found none of the block's shapes on a band
+The kept-tracks report of R9 found none of the block's shapes on a band
 (966,265 shapes on M6 and 815,389 on M7). The tracks between the kept ones
 carry the block's supply straps and signal wires, so the chip has no other
 track on M6 or M7.
@@ -172,7 +174,7 @@ of ``ink_split``). In test mode the gate is held open, ``axi_clk`` follows
 ``clk``, and the whole block shifts on one clock at 200 MHz.
 
 The table gives the insertion delay of each clock from the ``clk`` pin,
-timed flat on R8 with every engine's own netlist and parasitics. It is the
+timed flat on R9 with every engine's own netlist and parasitics. It is the
 late arrival of the rising edge at the registers on port paths and at all
 registers, memories and the divider's gate left out. Block skew is the
 spread of all registers, and engine skew the worst spread inside one engine.
@@ -195,7 +197,7 @@ func, shift    FF      axi_clk    port                     242.3 / - / 282.1
 
 The specification allows 650 ps of insertion (765 ps on ``reg_clk``), 300 ps
 of it in an engine, and 120 ps of skew across the block and 60 ps inside an
-engine. The project's clock tree check on R8 also found every one of the
+engine. The project's clock tree check on R9 also found every one of the
 top's own registers within 28.8 ps (SS) and 10.6 ps (FF) of the engines'
 mean.
 
@@ -204,7 +206,7 @@ mean arrival at the block's registers, not from the ``clk`` pin. The
 hand-off constraints name a register near that mean as the reference pin of
 each such budget. The chip should therefore clock the registers that face
 these ports at about the block's mean insertion, 445 ps at SS and 255 ps at
-FF on R8.
+FF on R9.
 
 Port budgets
 ------------
@@ -220,7 +222,7 @@ resets have no clock, and each is bounded to 952 ps from its pin to its
 synchronizer with no hold requirement. The constraints assume that every
 input, ``clk`` included, is driven by ``BUFx4_ASAP7_75t_R`` and that every
 output drives 10 fF. The chip should buffer at the pins where it cannot keep
-to these. The slacks are the routed block's worst in function mode on R8.
+to these. The slacks are the routed block's worst in function mode on R9.
 
 =========  ===================================  ========  ========  =======  ===========  ==========
 Group      Ports                                Clock     Function  Shift    Setup slack  Hold slack
@@ -263,7 +265,7 @@ later fall. It rises again on the fourth rising edge of ``clk`` after the
 first of the two is released. A reset of either domain alone leaves the
 divider running. At power-up, with a reset low from the start, an output
 may hold any value until the third rising edge of its clock. The project's
-four-state check on R8's netlist held both resets low together for 16 cycles
+four-state check on R9's netlist held both resets low together for 16 cycles
 from unknown state, and every control output was known after the release.
 
 Scan
@@ -277,8 +279,8 @@ more top flops (the specification, section Clocks, resets and test). A
 lockup latch (``DLLx1``) sits where a chain enters an engine and where it
 leaves it, 32 in all, and adds no shift cycle.
 
-The lengths below were counted along the nets of R8's routed top and engine
-and agree with the project's scan shift check on R8, which passed on all 16
+The lengths below were counted along the nets of R9's routed top and engine
+and agree with the project's scan shift check on R9, which passed on all 16
 chains. The scan flop ``SDFHx1`` has only a ``QN`` output, so a chain of odd
 length inverts (Project checks, section Scan shift).
 
@@ -297,10 +299,10 @@ Power
 -----
 
 Power was taken by sign-off at TT in function mode over the workload run
-(``test=workload,seed=1``, 6,596.9 ns) on R8.
+(``test=workload,seed=1``, 6,596.9 ns) on R9.
 
 ==============================  ==========
-Part (R8, TT, workload)         Power
+Part (R9, TT, workload)         Power
 ==============================  ==========
 An engine                       63.56 mW
 Eight engines                   508.48 mW
@@ -332,7 +334,7 @@ its digest is the one that sign-off judged.
 ==========================================  ==============================================================
 File                                        Content
 ==========================================  ==============================================================
-``ink_split.gds``, ``.gds.sha256``          merged layout of R8 and its SHA-256
+``ink_split.gds``, ``.gds.sha256``          merged layout of R9 and its SHA-256
 ``ink_split.lef``                           abstract with the kept tracks open
 ``ink_split.v``                             netlist, the ``strip_engine`` module and then ``ink_split``
 ``ink_split_MODE_CORNER.lib``               Liberty abstracts of the routed block, ``func`` and ``shift`` at
@@ -352,7 +354,7 @@ File                                        Content
 DFM report
 ----------
 
-The DFM report reads each level's routed database of R8 with the rules that
+The DFM report reads each level's routed database of R9 with the rules that
 the flow generated for it. The summary lines of both levels::
 
     PASS ink_split clock layers: 54 nets above the leaf nets, 4135.8 um on M6/M7 and 90.6 um on other layers, of which 90.6 um pin access

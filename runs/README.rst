@@ -28,6 +28,8 @@ T3 trial             (61c123a)     ink_split     GDS        +61.3      +25.1    
 T4 trial             (18c6ecf)     ink_split     GDS        +64.8      +26.9       237       0      174,460
 R8 final             c45511e       strip_engine  GDS        +35.7      +19.2       296       0      17,360
 R8 final             c45511e       ink_split     GDS        +63.7      +25.4       201       0      174,460
+R9 release           7ebd2fb       strip_engine  GDS        +35.7      +19.2       296       0      17,360
+R9 release           7ebd2fb       ink_split     GDS        +63.7      +25.4       201       0      174,460
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 
 TNS was 0 at every level and stage listed. R1 ran on the tree that became
@@ -37,7 +39,9 @@ says: R5 stopped in detailed routing with 278 memory pins that had no access
 point, and R6 is the gap that the floorplan then took. R7 was built in a
 build folder of its own at commit f264944, whose flow files HEAD still has,
 and ``make all`` afterwards found nothing to redo. Each R run's figures are
-in ``build/flow/LEVEL/reports/STAGE.rpt``.
+in ``build/flow/LEVEL/reports/STAGE.rpt``. R9 rebuilt both levels from an
+empty build folder, and its ``final.def`` of each level, its engine abstract
+and its reports (but for synthesis's run time) are the same bytes as R8's.
 
 The trials of the third pass ran in build folders of their own on the tree
 that became the commit in parentheses: T1 with the straps kept off the
@@ -106,6 +110,17 @@ again                  folder
 ``engine_drc_seed3``
 ``ink_split``          R8            ink_split     OPEN: ir (1.82% VDD, 1.88% VSS at an engine's node);
                                                    28 passed, figures recorded in ``signoff.csv``
+``fn/top``             R8, folder    ink_split     ERROR: mutants (a white-box extra run at the top does
+                       of its own                  not build on the flattened design); bench passed
+``fn/engine``          R8, folder    strip_engine  bench and mutants pass with the engine checkers in the
+                       of its own                  white-box runs; the same six survivors
+``strip_engine``       R9            strip_engine  PASS: 28 passed (``goals`` among them), figures
+                                                   recorded in ``signoff.csv`` unchanged
+``strip_engine_``      R9            strip_engine  PASS at ``--release``: 29 passed, ``record`` among them
+``release``
+``ink_split``          R9            ink_split     OPEN: ir as a ``tool:`` item (1.82% VDD, 1.88% VSS);
+                                                   28 passed, figures recorded in ``signoff.csv``
+                                                   unchanged
 =====================  ============  ============  ========================================================
 
 CI
@@ -125,6 +140,10 @@ On this pass ``.ci/run`` ran on this machine at commit c45511e, in a clean
 checkout with an empty build folder and an empty home folder, from 01:17 to
 01:49 (31 min 42 s). Every step passed, the equivalence checker now at both
 levels (800 and 1,639 points).
+
+For release 1.0, ``.ci/run`` ran at commit 7ebd2fb, with the new lock, in a
+clean checkout with an empty build folder and an empty home folder, from
+05:22 to 05:58 (35 min 55 s) beside the release run R9, and passed.
 
 RTL freeze
 ----------
@@ -152,3 +171,7 @@ Records
 - ``third-pass.rst``: the memories' pin edges, slew round the memory columns,
   feed points on vias, the top's M7 straps, trunk and equivalence, and the
   final run R8 of ``make signoff`` (T1 to T4, R8).
+- ``ir-drop.rst``: where the top's ir check draws the engines' current, the
+  small solver case and the check with the engines flattened (on R8).
+- ``release.rst``: the release run R9, its sign-off, checks, hand-off and
+  CI.
