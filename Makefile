@@ -23,6 +23,9 @@ LEF_DIR = $(PLATFORM)/lef
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MEMORIES = fakeram_256x64 fakeram_256x128
+# Time written into each GDS's library and structure records. It is fixed, so that a GDS's digest
+# follows its layout alone and two builds of one commit give one digest: release 1.1's date.
+GDS_TIME = 2026-12-26T00:00:00
 MEMORY_LEFS = $(MEMORIES:%=$(LEF_DIR)/%.lef)
 MEMORY_LIBS = $(MEMORIES:%=$(LIB_DIR)/%.lib)
 cell_libs = $(foreach vt,LVT RVT SLVT,\
@@ -209,7 +212,7 @@ $(BUILD)/%/sources.toml: $(BUILD)/%/stamps/sources
 # their GDS; memories have no GDS in the kit and stay empty cells. A picture of it beside.
 $(BUILD)/%/final.gds: flow/gds.py $(BUILD)/%/final.def $$(LEFS.$$*) $$(GDS.$$*) $(KLAYOUT_TECH)
 	$(PYTHON) flow/gds.py --def $(@D)/final.def --tech $(KLAYOUT_TECH) --lefs $(LEFS.$*) \
-		--gds $(GDS.$*) --empty $(MEMORIES) --out $@ > $(@D)/logs/final_gds.log 2>&1 \
+		--gds $(GDS.$*) --empty $(MEMORIES) --time $(GDS_TIME) --out $@ > $(@D)/logs/final_gds.log 2>&1 \
 		|| { tail -20 $(@D)/logs/final_gds.log; false; }
 $(BUILD)/%/final.png: flow/picture.py $(BUILD)/%/final.gds $(KLAYOUT_PROPERTIES)
 	$(PYTHON) flow/picture.py --gds $(@D)/final.gds --properties $(KLAYOUT_PROPERTIES) --out $@ \

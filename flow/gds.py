@@ -1,7 +1,9 @@
 # Streams a level's DEF to GDS with the kit's layer map. Cells stay instances and take their
 # layout from the given GDS files; the cells named by --empty may stay without one.
 import argparse
+import datetime
 import os
+import struct
 import sys
 
 import klayout.db as db
@@ -13,7 +15,9 @@ parser.add_argument("--lefs", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--empty", nargs="*", default=[])
 parser.add_argument("--out", required=True)
+parser.add_argument("--time", required=True, help="time written into the library and structure records, YYYY-MM-DDTHH:MM:SS")
 args = parser.parse_args()
+stamp = datetime.datetime.strptime(args.time, "%Y-%m-%dT%H:%M:%S")
 
 # The reader takes LEF paths from the DEF's folder, so they are made absolute; a LEF that is not
 # found costs the vias, with only a warning
@@ -52,5 +56,41 @@ for cell in list(layout.top_cells()):
 
 if len(layout.top_cells()) != 1:
     sys.exit("more than one top cell after the merge")
-layout.write(args.out)
-print(f"{args.out}: {layout.cells()} cells")
+# The writer stamps the library and each structure with the time of writing, which would make the
+# digest change from one build to the next. They are written as zero and then set to the fixed
+# time, so that the digest follows the layout alone.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out + ".new", save)
+
+
+def set_times(path, when):
+    """Sets the modification and access times of every BGNLIB and BGNSTR record; returns their count."""
+    fields = struct.pack(">6h", when.year, when.month, when.day, when.hour, when.minute, when.second) * 2
+    with open(path, "r+b") as file:
+        data = bytearray(file.read())
+        offset, count, ended = 0, 0, False
+        while offset + 4 <= len(data):
+            length, kind = struct.unpack_from(">HB", data, offset)
+            if length < 4:
+                sys.exit(f"{path}: record of length {length} at byte {offset}")
+            if kind in (0x01, 0x05):  # BGNLIB, BGNSTR
+                if length != 28:
+                    sys.exit(f"{path}: time record of length {length} at byte {offset}")
+                data[offset + 4:offset + 28] = fields
+                count += 1
+            offset += length
+            if kind == 0x04:  # ENDLIB
+                ended = True
+                break
+        if not ended:
+            sys.exit(f"{path}: no ENDLIB record")
+        file.seek(0)
+        file.write(data)
+    return count
+
+
+records = set_times(args.out + ".new", stamp)
+os.replace(args.out + ".new", args.out)
+print(f"{args.out}: {layout.cells()} cells, {records} time records set to {stamp.isoformat()}")
