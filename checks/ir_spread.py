@@ -76,6 +76,13 @@ copies = sorted(name for name, (cell, _) in top_cells.items() if cell == engine)
 own_sum = sum(watts for cell, watts in top_cells.values() if cell != engine)
 flat_sum = own_sum + len(copies) * engine_sum
 print(f'power: {engine} cells add up to {engine_sum * 1e3:.4f} mW, its run {engine_total * 1e3:.4f} mW')
+for cell in sorted(set(macro_mw.get(engine, {}))):
+    values = [watts for master, watts in engine_cells.values() if master == cell]
+    if not values:
+        fail(f'{engine} has no instance of {cell}, whose power its limits add to')
+        continue
+    print(f'power: {len(values)} {cell} in {engine} at {min(values) * 1e3:.3f} to {max(values) * 1e3:.3f} mW each, '
+          f'{macro_mw[engine][cell]} mW of it added by the limits')
 print(f'power: {top} own cells {own_sum * 1e3:.4f} mW, {len(copies)} copies of {engine}, '
       f'{flat_sum * 1e3:.4f} mW in all, its run {top_total * 1e3:.4f} mW')
 if abs(engine_sum - engine_total) > args.tolerance / 100 * engine_total:

@@ -31,7 +31,7 @@ signoff-scripts-fails:
 # OPEN level (one with a pending item) fails this target too.
 SIGNOFF_LOGS ?= build/logs
 SIGNOFF_JOBS.$(ENGINE) ?= 8
-SIGNOFF_JOBS.$(TOP) ?= 4
+SIGNOFF_JOBS.$(TOP) ?= 8
 
 # One level's whole run; its verdict line goes to LEVEL.verdict
 define signoff_level
