@@ -18,9 +18,9 @@ HANDOFF_PARASITICS = $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_CONSTRAINTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(TOP)_$(mode)_$(corner).sdc))
 HANDOFF_DFM = $(LEVELS:%=$(HANDOFF)/reports/dfm_%.rpt)
 HANDOFF_VIEWS = $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF_PARASITICS) $(HANDOFF_CONSTRAINTS) \
-	$(HANDOFF_DFM)
+	$(HANDOFF_DFM) $(HANDOFF)/reports/gds_repeat.rpt
 
-.PHONY: handoff handoff-readback handoff-readback-fails
+.PHONY: handoff handoff-readback handoff-readback-fails handoff-gds-repeat-fails
 handoff: $(HANDOFF_VIEWS) handoff-timing handoff-readback handoff-readback-timing $(HANDOFF)/MANIFEST
 
 # One session: log name, then the command. Its time is printed, and the log's tail on failure.
@@ -52,6 +52,32 @@ $(HANDOFF)/$(TOP).gds: $(BUILD)/$(TOP)/final.gds
 	echo "handoff gds: $$digest, as sign-off judged it"
 	@mv $@.new $@
 
+# Repeat: both levels' GDS streamed once more from the same DEFs into the work folder. Since the
+# time written into a GDS is fixed (GDS_TIME), the top's must have the hand-off GDS's digest.
+HANDOFF_REPEAT = $(HANDOFF_WORK)/repeat
+repeat_gds = $(PYTHON) flow/gds.py --def $(BUILD)/$(1)/final.def --tech $(KLAYOUT_TECH) --lefs $(LEFS.$(1)) \
+	--gds $(2) --empty $(MEMORIES) --time $(GDS_TIME) --out $(HANDOFF_REPEAT)/$(1).gds
+same_digest = a=$$(sha256sum < $(1) | cut -d' ' -f1); b=$$(sha256sum < $(2) | cut -d' ' -f1); \
+	if [ "$$a" = "$$b" ]; then echo "PASS gds repeat: $(2) has the digest $$a of $(notdir $(1))"; \
+	else echo "FAIL gds repeat: $(1) is $$a, $(2) is $$b"; false; fi
+
+$(HANDOFF)/reports/gds_repeat.rpt: $(HANDOFF)/$(TOP).gds flow/gds.py
+	@mkdir -p $(HANDOFF_REPEAT) $(@D)
+	$(call handoff_session,gds_repeat_$(ENGINE),$(call repeat_gds,$(ENGINE),$(GDS.$(ENGINE))))
+	$(call handoff_session,gds_repeat_$(TOP),$(call repeat_gds,$(TOP),\
+		$(patsubst $(BUILD)/$(ENGINE)/final.gds,$(HANDOFF_REPEAT)/$(ENGINE).gds,$(GDS.$(TOP)))))
+	@{ $(call same_digest,$(HANDOFF)/$(TOP).gds,$(HANDOFF_REPEAT)/$(TOP).gds); } > $@.new \
+		|| { cat $@.new; rm $@.new; exit 1; }
+	@cat $@.new; mv $@.new $@
+
+# Bad input of the repeat: a copy of the repeated GDS with one structure's time a second later,
+# which the comparison must fail
+handoff-gds-repeat-fails: $(HANDOFF)/reports/gds_repeat.rpt tests/cases/handoff/later_gds.py
+	@$(PYTHON) tests/cases/handoff/later_gds.py $(HANDOFF_REPEAT)/$(TOP).gds $(HANDOFF_REPEAT)/$(TOP).later.gds
+	@if ( $(call same_digest,$(HANDOFF)/$(TOP).gds,$(HANDOFF_REPEAT)/$(TOP).later.gds) ); then \
+	  echo "NOT CAUGHT gds repeat: a GDS with one time changed has the hand-off's digest"; exit 1; \
+	else echo "caught gds repeat: a GDS with one time changed"; fi
+
 # Abstract with the kept tracks open, and a report of the kept tracks
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/reports/kept_tracks.rpt &: flow/handoff_views.tcl $(BUILD)/$(TOP)/final.odb \
 		$(BUILD)/dfm/$(TOP).tcl
@@ -71,13 +97,19 @@ $(HANDOFF)/$(TOP).v: $(HANDOFF_WORK)/netlist/$(ENGINE).v $(HANDOFF_WORK)/netlist
 
 # Parasitics of each level at each corner. The router's own extraction reads some 10% more
 # capacitance on R8's top than sign-off's, so the open tool's extraction that sign-off runs is
-# used, on the routed DEF as sign-off reads it.
+# used, on the routed DEF as sign-off reads it. The writer puts the time of writing into the
+# header's *DATE; it is set to the GDS's fixed time, so that the files and MANIFEST follow the
+# layout alone.
+HANDOFF_SPEF_DATE := $(shell date -u -d '$(subst T, ,$(GDS_TIME))' '+%H:%M:%S %A %B %d, %Y')
 define handoff_spef
 $(HANDOFF)/spef/$(1)_$(2).spef: flow/handoff_spef.tcl $(BUILD)/$(1)/final.def $(LEFS.$(1))
 	$$(call handoff_session,$(1)_$(2)_spef,FLOW_LEFS="$(LEFS.$(1))" FLOW_IN=$(BUILD)/$(1)/final.def \
 		FLOW_PLATFORM=$(PLATFORM) FLOW_CORNER=$(2) FLOW_RC_MODEL=$(HANDOFF_RC_MODEL.$(2)) FLOW_OUT=$$@ \
 		$$(handoff_openroad) flow/handoff_spef.tcl)
 	@grep -q '^\*D_NET' $$@ || { echo "FAIL handoff $(1)_$(2)_spef: no net in $$@"; rm $$@; exit 1; }
+	@sed -i '1,10s/^\*DATE ".*"/*DATE "$(HANDOFF_SPEF_DATE)"/' $$@
+	@grep -m1 '^\*DATE' $$@ | grep -qxF '*DATE "$(HANDOFF_SPEF_DATE)"' \
+		|| { echo "FAIL handoff $(1)_$(2)_spef: no *DATE line set to $(HANDOFF_SPEF_DATE) in $$@"; rm $$@; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 

@@ -91,7 +91,10 @@ $(HANDOFF)/timing_compare.txt: $(TIMING_VIEWS:%=$(TIMING_WORK)/compare_%.txt)
 	@mkdir -p $(@D)
 	@{ echo "Worst slack (ps) of each port group of $(TOP): the routed block, and its Liberty abstract"; \
 	  echo "around one instance in a wrapper under the same port constraints. The difference is the"; \
-	  echo "abstract's slack less the routed block's, so a positive one is optimism of the abstract."; \
+	  echo "abstract's slack less the routed block's, so a positive one is optimism of the abstract,"; \
+	  echo "except on reset_in: the block bounds each reset to its synchronizers without clock latency,"; \
+	  echo "while the abstract's setup arc counts from the clock pin and so takes off the synchronizer's"; \
+	  echo "early clock insertion, which is that row's difference (integration notes, section Resets)."; \
 	  echo; \
 	  printf '%-6s %-6s %-10s %-9s %6s  %-25s  %-25s\n' "" "" "" "" "" setup hold; \
 	  printf '%-6s %-6s %-10s %-9s %6s  %8s %8s %7s  %8s %8s %7s\n' mode corner group clock ports \
