@@ -33,9 +33,20 @@ SIGNOFF_LOGS ?= build/logs
 SIGNOFF_JOBS.$(ENGINE) ?= 8
 SIGNOFF_JOBS.$(TOP) ?= 8
 
+# A run records its figures in runs/signoff.csv, or with SIGNOFF_RUN=release applies the release
+# bars: nothing may be open, and the record check compares the figures with runs/signoff.csv,
+# which must therefore be recorded first. Either run writes to the default folder, which the
+# project's scripts and the hand-off read.
+SIGNOFF_RUN ?= record
+SIGNOFF_FLAGS.record = --record
+SIGNOFF_FLAGS.release = --release
+ifeq ($(SIGNOFF_FLAGS.$(SIGNOFF_RUN)),)
+$(error SIGNOFF_RUN is record or release, not $(SIGNOFF_RUN))
+endif
+
 # One level's whole run; its verdict line goes to LEVEL.verdict
 define signoff_level
-signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS.$(1)) --record 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
+signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS.$(1)) $(SIGNOFF_FLAGS.$(SIGNOFF_RUN)) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; \
 { grep -o '^SIGNOFF [A-Z]* $(1)' $(SIGNOFF_LOGS)/$(1).log || echo "no verdict $(1)"; } | tail -1 > $(SIGNOFF_LOGS)/$(1).verdict; \
 grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$(1).verdict || { status=1; failed="$$failed $(1)"; };
 endef
@@ -50,6 +61,6 @@ signoff:
 	else scripts="FAIL"; status=1; failed="$$failed scripts"; fi; \
 	for level in $(ENGINE) $(TOP); do echo "make signoff: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; done; \
 	echo "make signoff: project scripts $$scripts"; \
-	if [ $$status = 0 ]; then echo "make signoff: the design is signed off"; \
+	if [ $$status = 0 ]; then echo "make signoff: the design is signed off ($(SIGNOFF_RUN) run)"; \
 	else echo "make signoff: NOT signed off, open:$$failed"; fi; \
 	exit $$status

@@ -11,7 +11,7 @@ ink_split,exceptions,8
 ink_split,hold_slack_ns,0.024444
 ink_split,max_delays_ns,0.952
 ink_split,period_ns,0.952
-ink_split,power_mw,532.521
+ink_split,power_mw,397.855
 ink_split,setup_slack_ns,0.056977
 ink_split,synth_cells,29780
 ink_split,timed_endpoints,37007
@@ -27,7 +27,7 @@ strip_engine,excepted_endpoints,0
 strip_engine,exceptions,4
 strip_engine,hold_slack_ns,0.018612
 strip_engine,period_ns,0.952
-strip_engine,power_mw,63.5606
+strip_engine,power_mw,46.5122
 strip_engine,setup_slack_ns,0.044711
 strip_engine,synth_cells,23983
 strip_engine,timed_endpoints,18978
