@@ -25,7 +25,10 @@ their ``+test=`` plusarg (tb/ink_split_tb.sv).
        stand in pairs above the lanes they serve, 96 nm apart so that the
        router can reach the pins next to their shared edge (a pair's column
        is 84.096 um tall), and the error-line memories singly, along the edge
-       away from the spine. Lanes are vertical columns.
+       away from the spine. The plan drew the lanes as vertical columns
+       below the memories; as built, no region holds a lane and the placer
+       interleaves them across the engine (the specification, section
+       Floorplan), and timing and routing closed that way.
      - floorplan check in CI (macros inside the core with halos,
        orientation, pin sides) and the committed placement picture
    * - 2
@@ -185,3 +188,113 @@ their ``+test=`` plusarg (tb/ink_split_tb.sv).
        of the engine's own run.
      - ``make check-ir`` (item engine power), ``make check-ir-spread`` and
        their bad cases
+
+Review of Revision 1 (the power behind the IR drop)
+---------------------------------------------------
+
+Revision 1 of the specification (section Revision 1: the power behind the IR
+drop) changed the power that the IR drop rests on, after release 1.0. Its
+review read the requirements, the specification, the locked limits and
+release 1.0's run records. Run R10 is release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Power was averaged over the whole workload run (6,597 ns), while
+       every engine is busy only from 2,647 to 5,053 ns. A print bar runs
+       full-width pages with every engine busy, so power and IR drop were
+       understated outside the memories.
+     - medium
+     - Both levels take power over the bench's ``window_start_ns`` to
+       ``window_end_ns`` (limits, ``[power] from_ns`` and ``to_ns``), the
+       window over which throughput is measured.
+     - sign-off's power check at both levels in R10 ("activity is counted
+       from 2647.04 to 5052.74 ns of the run's 6596.88")
+   * - R2
+     - Each memory counted its view's own power plus the estimate: about
+       6 mW a curve memory and 8 mW an error-line memory, 47.9 mW an engine
+       against the specification's 27 mW. The top's IR drop with the
+       engines read high by the same ratio.
+     - medium
+     - The limits add only what brings each memory to at least its
+       estimate: 0.1 mW to a curve memory, 2.1 mW to an error-line memory.
+     - sign-off's power report of the engine in R10: each curve memory
+       3.09 to 3.14 mW, each error-line memory 5.06 to 5.13 mW, 27.69 mW of
+       memory power; ``check-ir-spread`` prints the same powers
+   * - R3
+     - With the new power the top's margin is thin: about 1.34% on VDD and
+       1.38% on VSS were expected against 1.5%, and VSS would reach 1.5% at
+       about 50.6 mW an engine, 9% above 46.5 mW.
+     - medium
+     - A whole sign-off run at the new settings decides; a miss stays
+       listed with its figure and cause. The integration notes give the
+       sensitivity.
+     - R11's top ir check: 1.34% on VDD and 1.38% on VSS at
+       ``u_engine4``'s node; the sensitivity in the run record Top IR drop
+       with the engines and the integration notes
+   * - R4
+     - The limits' copies, ``runs/signoff.csv`` (engine power 27% lower),
+       the pending row and the documents stated release 1.0's figures.
+     - low
+     - The lock copied, the figures recorded from R10, the top's ir row
+       removed on its pass, and README, specification, integration notes,
+       release page and run records restated from R10.
+     - the ``lock`` check of both levels in R10 and the ``record`` check
+       of both levels' ``--release`` runs on R10
+
+Review of release 1.0
+---------------------
+
+Findings on release 1.0's hand-off and documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The integration notes called the Liberty abstracts' reset arcs
+       optimistic by 217 to 386 ps, without showing why.
+     - low
+     - The cause was read from the views' arcs: each reset is a
+       ``setup_rising`` arc against ``clk``, whose value takes off the
+       synchronizer's early clock insertion (393 ps at SS, 221 ps at FF),
+       while the block bounds the reset without clock latency. The arc is
+       right for a clocked reset and is not the block's bound; the notes say
+       to time the resets by the routed figures.
+     - integration notes, section Reset timing; the timing comparison's
+       header
+   * - H2
+     - Row 1 of this table said that the lanes are vertical columns, which
+       the placer does not keep to.
+     - low
+     - Row 1 says what was built.
+     - row 1
+   * - H3
+     - The GDS carried its write time in its library and structure records,
+       and each SPEF its write time in ``*DATE``, so a clean rebuild gave
+       another GDS digest and ``MANIFEST`` could not be rebuilt from the
+       committed files.
+     - low
+     - The GDS is written with a fixed time (``GDS_TIME``), and each SPEF's
+       ``*DATE`` is set to it.
+     - ``make handoff``'s ``gds_repeat.rpt`` (the GDS streamed a second
+       time, one digest) and its bad input, and R10's GDS digest against
+       the GDS of the CI build
+   * - H4
+     - The README named only release 1.0.
+     - low
+     - The README names release 1.1, its commit and its run; release
+       1.0's figures stay on the release page.
+     - README

@@ -5,11 +5,12 @@ The chip takes ``ink_split`` as a hard macro. It is one routed block that
 holds the eight ``strip_engine`` instances and the distributor, drop merger,
 register block and clock logic around them. The function is given in the
 specification (Ink split and drop allocator) and the ports and registers in
-the interface document (Interface of the ink split block). Every figure here
-comes from run R9, the release run of both levels with its full sign-off
-and the hand-off (``runs/release.rst``). R9 rebuilt the same layout as the
-earlier run R8, byte for byte, so the figures that were first taken on R8
-hold for it too.
+the interface document (Interface of the ink split block). The notes are for
+release 1.1, run R11, the release run of both levels with its full sign-off
+and the hand-off (``runs/release-1.1.rst``). R11 rebuilt the same layout as
+release 1.0's runs R9 and R8, byte for byte, so the timing, clock, scan and
+outline figures that were taken on R9 hold for it as they stand; power and
+IR drop are R11's.
 
 Outline and pins
 ----------------
@@ -103,29 +104,37 @@ With a sparser feed the IR figures below no longer hold and must be solved
 again.
 
 The budget is 3% of the 0.7 V supply for each rail in all, of which 1.5% is
-inside an engine and 1.5% in the top. The memories' power in these figures
-is estimated (see Power).
+inside an engine and 1.5% in the top. The figures rest on the power of R11
+(see Power), whose memory power is estimated.
 
 ===============================  ================  ================  =====  =================================
-Static drop (R9)                 VDD               VSS               Share  Source
+Static drop (R11)                VDD               VSS               Share  Source
 ===============================  ================  ================  =====  =================================
 Engine alone                     0.52% (3.63 mV)   0.49% (3.45 mV)   1.5%   sign-off, ``strip_engine``
-Top, engines flattened into it   0.784% (5.49 mV)  0.748% (5.24 mV)  1.5%   project check ``check-ir-spread``
-Top, engines as blocks           1.82% (12.8 mV)   1.88% (13.2 mV)   1.5%   sign-off, ``ink_split``, open
+Top, engines as blocks           1.34% (9.36 mV)   1.38% (9.65 mV)   1.5%   sign-off, ``ink_split``
+Top, engines flattened into it   0.696% (4.87 mV)  0.666% (4.66 mV)  1.5%   project check ``check-ir-spread``
+Both levels                      1.86%             1.87%             3%     project check ``check-ir``
 ===============================  ================  ================  =====  =================================
 
-Sign-off's ir check of the top gives each engine its whole power and
-attaches that current at the centres of the engine's supply pin shapes in
-its abstract. The current then enters the top's grid along three rows of
-each engine's M5 straps instead of over its area, which gives the 1.82% and
-1.88%. That item is left open in sign-off as a tool item, and the top's run
-ends SIGNOFF OPEN on it alone. The project's check with every engine
-flattened into the top, each cell at its power in the engine's own run,
-stands in for it. Its worst point is a memory clock buffer in ``u_engine0``,
-and the top's own cells reach 0.617% on ``VDD`` and 0.625% on ``VSS``. The
-run record Top IR drop with the engines gives the cause and the small case
-that shows it. The project's IR sum adds sign-off's top figure to the
-engine's and passes at 2.34% on ``VDD``.
+Sign-off's ir check of the top gives each engine the power of its own run
+and attaches that current at the centres of the engine's supply pin shapes
+in its abstract, so the current enters the top's grid along three rows of
+each engine's M5 straps instead of over its area (the run record Top IR drop
+with the engines). Its figure is therefore the pessimistic one; the
+project's check with every engine flattened into the top, each cell at its
+power in the engine's own run, reads 0.696% on VDD and 0.666% on VSS, with
+its worst point at a memory clock buffer in ``u_engine0`` and the top's own
+cells at 0.631% and 0.640%. Both worst points of the
+sign-off check lie at ``u_engine4``'s node.
+
+The top's margin is thin. At that node the drop is nearly proportional to
+the engines' power: superposing sign-off's solves of release 1.0 (engines at
+63.56 mW, the top's own cells at 24.04 mW) and R11 (46.51 mW and 25.76 mW)
+gives the top's own cells about 0.01 points of it. VSS would reach 1.5% at
+about 50.6 mW an engine and VDD at about 52.2 mW, 9% and 12% above R11's
+46.51 mW. An engine whose memories draw more than their estimates, or a
+workload that keeps more of the logic busy, can take the top past its share;
+the IR sum over both levels keeps some 1.1 points to the 3% budget.
 
 Kept tracks for chip buses
 --------------------------
@@ -241,9 +250,9 @@ reset in   ``core_rst_n``, ``reg_rst_n``        none      952 max   952 max  804
 
 The Liberty abstracts were compared with the routed block on every port
 group. On every group but the resets they agree within 0.3 ps or read less
-slack, by up to 63.9 ps. On the resets the abstracts read 386.3 ps (SS) and
-216.8 ps (FF) more setup slack than the routed block, so the chip should
-judge the reset inputs by the routed figure above.
+slack, by up to 63.9 ps. On the resets the two figures measure different
+things, and the difference is not an error of the abstract (see Reset
+timing below).
 
 Resets
 ------
@@ -267,6 +276,42 @@ divider running. At power-up, with a reset low from the start, an output
 may hold any value until the third rising edge of its clock. The project's
 four-state check on R9's netlist held both resets low together for 16 cycles
 from unknown state, and every control output was known after the release.
+
+Reset timing
+~~~~~~~~~~~~
+
+Inside the block each reset runs from its pin through buffers and gates to
+the D pins of the first stages of its synchronizers, and the constraints
+bound that path to 952 ps with ``set_max_delay -ignore_clock_latency``
+and no hold requirement. On R9's routed block the worst of these is
+``core_rst_n`` to ``u_clock_reset.u_divider_reset_sync.stage1``: 119.3 ps
+to the D pin and 27.8 ps of setup at SS (59.9 ps and 15.9 ps at FF), which
+leaves 804.9 ps (876.2 ps) of the bound. For ``reg_rst_n`` the worst is
+105.9 ps and 27.8 ps at SS (slack 818.3 ps).
+
+The Liberty abstracts carry each reset as a ``setup_rising`` arc against
+``clk``, the block's only clock input (the register domain's synchronizers
+are clocked by ``reg_clk``, which the block makes from ``clk``). A timing model
+counts such an arc from the clock at the block's pin, so its value is the
+data path and the setup less the clock's early insertion to the
+synchronizer's flop: 119.3 + 27.8 - 393.4 ps, about -246 ps, at SS, which
+the abstract's table gives as -247 ps at its smallest slews (-167 to -312 ps
+over the table). With the block's unclocked bound put on the abstract, the
+arc lends the reset the clock's insertion, which is why the comparison read
+386.3 ps (SS) and 216.8 ps (FF) more slack on the resets: the early
+insertion at that flop is 393.4 ps and 220.7 ps, and the rest is the table's
+interpolation and the input slew. The arc is right for what it describes,
+a reset that the chip launches from a register on the block's clock; it is
+not the block's bound.
+
+The chip should time the resets by the routed figures above. Where a reset
+comes from a source that is asynchronous to the block's clocks, as the block
+assumes, the chip bounds its path to each reset pin with
+``set_max_delay -ignore_clock_latency``, and the block's own bound is kept if
+that path takes at most 804 ps at SS (876 ps at FF) for ``core_rst_n`` and
+818 ps for ``reg_rst_n``. The abstract's setup arc must not be used for
+that bound. Where the chip launches a reset from a register on ``clk``,
+the arc is the right check for that path.
 
 Scan
 ----
@@ -298,22 +343,31 @@ The chains hold 43,260 scan flops, 8,420 in the top and 4,355 in each engine.
 Power
 -----
 
-Power was taken by sign-off at TT in function mode over the workload run
-(``test=workload,seed=1``, 6,596.9 ns) on R9.
+Power was taken by sign-off at TT in function mode on R11, over the window
+of the workload run (``test=workload,seed=1``) in which every engine is
+busy: 2,647.0 to 5,052.7 ns of its 6,596.9 ns, the window over which the
+throughput is measured (the specification, section Revision 1: the power
+behind the IR drop).
 
 ==============================  ==========
-Part (R9, TT, workload)         Power
+Part (R11, TT, busy window)     Power
 ==============================  ==========
-An engine                       63.56 mW
-Eight engines                   508.48 mW
-The top's own cells             24.0 mW
-Whole block                     532.5 mW
+An engine                       46.51 mW
+of it, its seven memories       27.69 mW
+Eight engines                   372.10 mW
+The top's own cells             25.76 mW
+Whole block                     397.85 mW
 ==============================  ==========
 
-Each engine's figure holds the memories' power as an estimate from the
-sign-off limits, 3 mW for each of its four curve memories
-(``fakeram_256x64``) and 5 mW for each of its three error-line memories
-(``fakeram_256x128``).
+The memories have typical-only views. Each memory's power is its view's
+power over the window plus what the sign-off limits add to reach the
+specification's estimate, 3 mW a curve memory (``fakeram_256x64``, 0.1 mW
+added) and 5 mW an error-line memory (``fakeram_256x128``, 2.1 mW added).
+In R11 the four curve memories of an engine draw 3.09 to 3.14 mW each and
+the three error-line memories 5.06 to 5.13 mW each. Release 1.0 (run R9)
+averaged power over the whole workload run and added the whole estimate to
+each view's own power, so that an engine counted 63.56 mW, of it 47.86 mW
+in its memories, and the block 532.5 mW.
 
 Estimates and hand-off
 ----------------------
@@ -322,19 +376,24 @@ Three things in the figures above are estimates:
 
 - The memories have typical-only timing views. Timing through them carries
   a 10% derate in place of slow and fast views.
-- The memories' power is the estimate above, and the IR figures rest on it.
+- The memories' power is brought to the estimate above, and the IR figures
+  rest on it.
 - The IR figures assume the chip's M8 feed of 20 um a rail described under
   Supply.
 
 The SPEF files of SS and FF are the same, because the kit's extraction rules
 hold one RC model. ``make handoff`` builds the hand-off from the routed
 databases of both levels into ``build/handoff/``. It takes the GDS only when
-its digest is the one that sign-off judged.
+its digest is the one that sign-off judged. The GDS carries a fixed time
+(``GDS_TIME``, 2026-12-26 00:00:00) in its library and structure records,
+and each SPEF the same time in ``*DATE``, so two builds of one commit give
+the same files: the top's GDS of R11 has the SHA-256 30c0123d...,
+the same as the CI build's and as a second stream of R9's DEF.
 
 ==========================================  ==============================================================
 File                                        Content
 ==========================================  ==============================================================
-``ink_split.gds``, ``.gds.sha256``          merged layout of R9 and its SHA-256
+``ink_split.gds``, ``.gds.sha256``          merged layout of R11 and its SHA-256
 ``ink_split.lef``                           abstract with the kept tracks open
 ``ink_split.v``                             netlist, the ``strip_engine`` module and then ``ink_split``
 ``ink_split_MODE_CORNER.lib``               Liberty abstracts of the routed block, ``func`` and ``shift`` at
@@ -348,6 +407,7 @@ File                                        Content
 ``reports/dfm_LEVEL.rpt``                   DFM report of ``ink_split`` and of ``strip_engine``
 ``reports/kept_tracks.rpt``                 kept tracks of M6 and M7
 ``reports/readback.rpt``                    abstract against GDS and netlist, each SDC in a clean session
+``reports/gds_repeat.rpt``                  the GDS streamed a second time from the same DEFs, one digest
 ``MANIFEST``                                every file with its size and SHA-256
 ==========================================  ==============================================================
 

@@ -431,10 +431,13 @@ Ports                 430 ps on ``pix_*``, 380 ps on ``drop_*``, 950 ps on ``axi
 Clock insertion       650 ps (``reg_clk`` 765 ps), at most 300 ps in an engine
 Clock skew            120 ps across the block, 60 ps inside an engine, the top's own
                       registers within 60 ps of the engines' mean
+Power                 taken at TT over the workload run's window in which every
+                      engine is busy (its ``window_start_ns`` to ``window_end_ns``),
+                      as the throughput is measured, with each curve memory at
+                      3 mW and each error-line memory at 5 mW in all
 Static IR drop        3% a rail in all, 1.5% inside an engine and 1.5% in the top,
-                      with 3 mW a curve memory and 5 mW an error-line memory, and
-                      at the top each engine's cells drawing their power from its
-                      own run through the engine's own grid
+                      on that power, and at the top each engine's cells drawing
+                      their power from its own run through the engine's own grid
 SLVT                  at most 28% of cells at each level
 Size                  23,983 cells an engine and 29,780 in the top after synthesis
                       at ``LANES = 4``, its largest value (see below)
@@ -500,9 +503,10 @@ the straps' middle and 57.6 mA within 10 um of their ends, out of 136.7 mA,
 although every one of the 26 VDD straps has a cut at each of the 59 M6 groups
 over the engine. In the engine's own run, by contrast, the current enters its
 M5 straps all along them, 3 to 4 mA every 10 um over the logic and 8 mA over
-the memories. That check therefore reads 1.82% on VDD, and the top's drop is
-judged by the project's own check with every engine flattened into the top
-(0.78% on R8).
+the memories. That check therefore read 1.82% on VDD at release 1.0's power,
+against 0.78% on R8 with every engine flattened into the top by the project's
+own check, which stays as the cross-check. At the power of Revision 1 (below)
+the sign-off figure is within the top's share.
 
 The sign-off command judges each level's own registers, so the project's own
 scripts measure insertion delay and skew of each clock flat across the block
@@ -510,3 +514,32 @@ at SS and FF, flat timing across the hierarchy in both modes, the SLVT share
 of each level, the engine's utilization, the DFM rules, a scan shift through
 every chain, and a four-state simulation in which no control output is
 unknown after reset.
+
+Revision 1: the power behind the IR drop
+----------------------------------------
+
+Release 1.0 left the top's IR drop at 1.82% on VDD and 1.88% on VSS at an
+engine's node with the engines as hardened blocks, against the top's 1.5%.
+Two inputs of that figure were not the specification's:
+
+- Memory power. Sign-off adds ``power.macro_mw`` to the power that each
+  memory's own view gives, 2.95 to 3.04 mW over the workload. With the
+  estimates added whole, a curve memory counted about 6 mW and an
+  error-line memory about 8 mW, an engine's seven memories 47.9 mW against
+  27 mW. The estimate is a memory's whole power, so the limits now add only
+  what brings each memory to at least 3 mW or 5 mW: 0.1 mW and 2.1 mW.
+- Workload window. Power was averaged over the whole workload run
+  (6,597 ns), in which every engine is busy only from 2,647 to 5,053 ns; the
+  rest is the start-up and drain of a short page. A print bar runs
+  full-width pages with every engine busy, so power is now taken over the
+  window that the bench prints for the throughput.
+
+The IR shares stay 1.5% in an engine and 1.5% in the top. On the
+same layout, release 1.1's run R11 gives an engine 46.51 mW (63.56 mW
+before), of it 27.69 mW in its memories, and the top's own cells 25.76 mW.
+The engine's drop stays at 0.52% and 0.49%, since its worst point is a clock
+buffer at the core's edge, which the memories' current does not reach. The
+top's sign-off drop falls to 1.34% and 1.38% at ``u_engine4``'s node, within
+its 1.5%, and the IR sum over both levels to 1.86% and 1.87%. The margin
+is thin: the drop at that node is nearly proportional to the engines' power,
+and VSS would reach 1.5% at about 50.6 mW an engine.

@@ -1,13 +1,39 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of ``ink_split`` is the routed block of run R9, built by ``make
-signoff`` from a clean checkout of commit 7ebd2fb with an empty build
-folder, followed by ``make handoff`` in the same checkout once it was
-brought to commit 2b617eb. That commit only lets the hand-off's timing rules
-make their output folder. Later commits change only documents and run
-records (``runs/release.rst``). The RTL is that of commit 976645d, and R9's
-layout is byte for byte that of the earlier run R8.
+Release 1.1 of ``ink_split`` is the routed block of run R11, built by ``make
+signoff SIGNOFF_RUN=release`` from a clean checkout of commit 3b8dc9f with an
+empty build folder, which ran the sign-off command at both levels with
+``--release``, followed by ``make handoff`` in the same checkout at
+the same commit.
+The RTL is that of commit 976645d, and R11's layout is byte for byte that of
+release 1.0 (runs R8 and R9). Later commits change only documents and run
+records (``runs/release-1.1.rst``).
+
+What changed from release 1.0
+-----------------------------
+
+- Power. Revision 1 of the specification (section Revision 1: the power
+  behind the IR drop) takes power over the workload's window in which every
+  engine is busy, and counts each memory at its estimate in all; the locked
+  limits carry both. An engine now draws 46.51 mW (63.56 mW in release 1.0),
+  of it 27.69 mW in its memories (47.86 mW), and the block 397.85 mW
+  (532.5 mW).
+- IR drop. With that power the top's sign-off ir check passes at 1.34%
+  on VDD and 1.38% on VSS at ``u_engine4``'s node (1.82% and 1.88% in release
+  1.0), so the ``ink_split:ir`` row is gone and ``signoff/pending`` with it.
+  The engine stays at 0.52% and 0.49%, the IR sum over both levels is 1.86%
+  and 1.87%, and the check with the engines flattened into the top reads
+  0.696% and 0.666%. The grid, the abstract and the feed points did not
+  change.
+- Hand-off. The GDS is written with a fixed time in its library and
+  structure records (``GDS_TIME``), and each SPEF's ``*DATE`` with the same,
+  so the hand-off's files and ``MANIFEST`` follow the layout alone;
+  ``make handoff`` streams the GDS a second time and needs one digest. The
+  integration notes give the cause of the reset inputs' difference between
+  the Liberty abstracts and the routed block.
+- ``runs/signoff.csv`` holds the new power figures; every other recorded
+  figure is as in release 1.0.
 
 Contents
 --------
@@ -19,13 +45,14 @@ RTL of both levels             ``rtl/``, with the reference model in ``model/``
 Testbenches                    ``tb/``, runs in ``tests/bench.mk``
 Constraints by mode            ``constraints/ink_split/``, ``constraints/strip_engine/``
 Flow, both levels              ``flow/``, settings in ``flow/LEVEL.mk``
-Sign-off configuration         ``signoff/``, with the locked limits and ``pending``
+Sign-off configuration         ``signoff/``, with the locked limits
 Project checks                 ``checks/``, bad inputs in ``tests/cases/``
 Hand-off views                 built by ``make handoff`` into ``build/handoff/``, listed in
                                the integration notes
 Documents                      the specification, the interface document, the design review,
                                the integration notes and this page
-Run records                    ``runs/``, with ``runs/signoff.csv`` recorded from R9
+Run records                    ``runs/``, with ``runs/signoff.csv`` recorded on R10's layout,
+                               which is R11's
 =============================  ==============================================================
 
 No netlist, routed database, GDS, SPEF or log is committed. The hand-off
@@ -36,57 +63,79 @@ Verdicts
 --------
 
 =================  ==============  ================================================================
-Level              Verdict (R9)    Checks
+Level              Verdict (R11)   Checks
 =================  ==============  ================================================================
-``strip_engine``   SIGNOFF PASS    every check passed or had nothing to judge
-``ink_split``      SIGNOFF OPEN    every check passed but ir, which is pending as a tool item
+``strip_engine``   SIGNOFF PASS    29 passed at ``--release``, ``record`` among them
+``ink_split``      SIGNOFF PASS    30 passed at ``--release``, ``record``, ``ir`` and ``levels``
+                                   among them
 =================  ==============  ================================================================
 
-The project's checks in ``make signoff`` all passed in R9. The design is not
-signed off, because the top's verdict is OPEN, and ``make signoff`` ended
-with "NOT signed off, open: ink_split". ``.ci/run`` passed at commit 7ebd2fb
-with the locked outline goals.
-``signoff run --release`` was run on the engine only, since the top has an
-open item.
-
-Open and pending items
-----------------------
-
-=================  ===========================================================================
-Item               Figure and reason
-=================  ===========================================================================
-``ink_split:ir``   1.82% on VDD and 1.88% on VSS at an engine's node, against the top's 1.5%.
-                   The sign-off command's solver draws each engine's current at the centres
-                   of its abstract's pin rectangles, three rows of each M5 strap, where the
-                   engine draws over its whole area. With each engine's cells and grid
-                   flattened into the top, the project's check reads 0.784% and 0.748%, and
-                   OpenROAD's solver 0.763% and 0.727%. The row starts with ``tool:``, and
-                   the run record Top IR drop with the engines gives the evidence.
-=================  ===========================================================================
+All nine of the project's checks in ``make signoff`` passed in R11, and the
+target ended with "the design is signed off (release run)" and exit code 0.
+``.ci/run`` passed at commit 3b8dc9f with an empty build folder and an empty
+home folder.
 
 Known weaknesses
 ----------------
 
 - Mutant survivors: five at the top and six in the engine (the run record
-  Bench, coverage and mutants). Six of them now have a bench assertion that
+  Bench, coverage and mutants). Six of them have a bench assertion that
   fires on a mutated copy, which the sign-off command's mutants check cannot
   see. Survivor 0 of the top changes no reachable state.
 - Equivalence: the top is proved with ``golden_x: dont_care``. The output
   buffer's read at entry 31 rests on a bench assertion, not a proof, and the
   top's scan flops are compared only after they are rewritten as plain
   flops, for a reason not known (``tools/README.rst``).
-- Estimates: the memories have typical-only timing views with a 10% derate,
-  their power is estimated (3 mW a curve memory, 5 mW an error-line memory),
-  and the IR figures assume the chip's M8 feed of 20 um a rail.
-- Liberty abstracts: the two reset inputs read 217 to 386 ps more slack in
-  the abstracts than in the routed block, and the bus inputs' hold at FF
-  reads 5.6 ps against 41.7 ps. The integration notes give the routed
-  figures to use.
+- Estimates: the memories have typical-only timing views with a 10% derate
+  and typical-only power, brought to the specification's estimate by the
+  limits; the IR figures assume the chip's M8 feed of 20 um a rail.
+- The top's IR margin is thin: 1.38% on VSS against 1.5%. At
+  ``u_engine4``'s node the drop is nearly proportional to the engines'
+  power, and VSS would reach 1.5% at about 50.6 mW an engine, 9% above
+  R11's 46.51 mW (integration notes, section Supply).
+- Liberty abstracts: the bus inputs' hold at FF reads 5.6 ps in the
+  abstract against 41.7 ps routed. The resets' setup arcs count from the
+  clock pin, so they are not the block's unclocked bound; the integration
+  notes give the routed figures to time the resets by.
 - The hand-off abstracts are written on OpenROAD's extraction, as sign-off
   extracts, and the engine's views that the top's flow reads on the
   router's, which read about 11% more capacitance on the top.
 - The engine's lanes are not placed in columns as the specification's
   floorplan describes. The placer interleaves them, and timing and routing
   closed that way.
-- The top's deck was run on 357 of its 1,785 windows and the engine's on 39
-  of 192, as the sign-off command draws them.
+- The decks were run on 357 of the top's 1,785 windows and 39 of the
+  engine's 192, as the sign-off command draws them.
+
+Release 1.0
+-----------
+
+Release 1.0 was the same routed block, built as run R9 by ``make signoff``
+from a clean checkout of commit 7ebd2fb, with ``make handoff`` at commit
+2b617eb (``runs/release.rst``). Its figures rested on the limits before
+Revision 1: power over the whole workload run, and each memory at its view's
+power plus the whole estimate.
+
+=================  ==============  ================================================================
+Level              Verdict (R9)    Checks
+=================  ==============  ================================================================
+``strip_engine``   SIGNOFF PASS    every check passed; also PASS at ``--release``
+``ink_split``      SIGNOFF OPEN    every check passed but ir, pending as a tool item
+=================  ==============  ================================================================
+
+==============================  ===================  ===================
+Figure (R9)                     strip_engine         ink_split
+==============================  ===================  ===================
+Power, whole workload run       63.56 mW             24.0 mW own, 532.5 mW
+Static IR drop, sign-off        0.52% VDD, 0.49%     1.82% VDD, 1.88% VSS
+                                VSS
+Static IR drop, engines spread  n/a                  0.784% VDD, 0.748% VSS
+IR drop, both levels            2.34% VDD, 2.37%     (sum)
+                                VSS
+==============================  ===================  ===================
+
+Its top ended SIGNOFF OPEN on ir, held as a ``tool:`` row: the sign-off
+command's solver draws each engine's current at the centres of its
+abstract's pin rectangles (the run record Top IR drop with the engines), and
+the project's flattened check stood in. Timing, area and the other figures
+were those of release 1.1. The hand-off GDS of release 1.0 (SHA-256
+f175cd56...) carried its write time, so a rebuild gave another digest.

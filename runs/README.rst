@@ -30,6 +30,10 @@ R8 final             c45511e       strip_engine  GDS        +35.7      +19.2    
 R8 final             c45511e       ink_split     GDS        +63.7      +25.4       201       0      174,460
 R9 release           7ebd2fb       strip_engine  GDS        +35.7      +19.2       296       0      17,360
 R9 release           7ebd2fb       ink_split     GDS        +63.7      +25.4       201       0      174,460
+R10 stopped          d8c81db       strip_engine  GDS        +35.7      +19.2       296       0      17,360
+R10 stopped          d8c81db       ink_split     GDS        +63.7      +25.4       201       0      174,460
+R11 release 1.1      3b8dc9f       strip_engine  GDS        +35.7      +19.2       296       0      17,360
+R11 release 1.1      3b8dc9f       ink_split     GDS        +63.7      +25.4       201       0      174,460
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 
 TNS was 0 at every level and stage listed. R1 ran on the tree that became
@@ -41,7 +45,10 @@ build folder of its own at commit f264944, whose flow files HEAD still has,
 and ``make all`` afterwards found nothing to redo. Each R run's figures are
 in ``build/flow/LEVEL/reports/STAGE.rpt``. R9 rebuilt both levels from an
 empty build folder, and its ``final.def`` of each level, its engine abstract
-and its reports (but for synthesis's run time) are the same bytes as R8's.
+and its reports (but for synthesis's run time) are the same bytes as R8's. R10
+and R11 did the same at the commits named, and with the GDS written at a
+fixed time, R10, R11 and the CI build at commit d452325 gave one digest for
+each level's GDS (30c0123d... for the top, 24fe844a... for the engine).
 
 The trials of the third pass ran in build folders of their own on the tree
 that became the commit in parentheses: T1 with the straps kept off the
@@ -121,6 +128,14 @@ again                  folder
 ``ink_split``          R9            ink_split     OPEN: ir as a ``tool:`` item (1.82% VDD, 1.88% VSS);
                                                    28 passed, figures recorded in ``signoff.csv``
                                                    unchanged
+``strip_engine``       R10           strip_engine  PASS: 28 passed at the new lock; power 46.51 mW, the
+                                                   only figure recorded anew
+``ink_split``          R10           ink_split     stopped after 16 minutes (no verdict), so that one
+                                                   run with ``--release`` could follow
+``record_ink_split``   R10           ink_split     power passes, 397.85 mW, recorded (``--only power``)
+``strip_engine``       R11           strip_engine  PASS at ``--release``: 29 passed, ``record`` among them
+``ink_split``          R11           ink_split     PASS at ``--release``: 30 passed, ``record`` and ``ir``
+                                                   (1.34% VDD, 1.38% VSS) among them
 =====================  ============  ============  ========================================================
 
 CI
@@ -144,6 +159,10 @@ levels (800 and 1,639 points).
 For release 1.0, ``.ci/run`` ran at commit 7ebd2fb, with the new lock, in a
 clean checkout with an empty build folder and an empty home folder, from
 05:22 to 05:58 (35 min 55 s) beside the release run R9, and passed.
+
+For release 1.1, ``.ci/run`` ran the same way at commit d452325 from 13:47
+to 14:23 (35 min 32 s) and at the release commit 3b8dc9f from 14:44 to 15:20
+(35 min 43 s), beside R10 and R11, and passed both times.
 
 RTL freeze
 ----------
@@ -172,6 +191,9 @@ Records
   feed points on vias, the top's M7 straps, trunk and equivalence, and the
   final run R8 of ``make signoff`` (T1 to T4, R8).
 - ``ir-drop.rst``: where the top's ir check draws the engines' current, the
-  small solver case and the check with the engines flattened (on R8).
-- ``release.rst``: the release run R9, its sign-off, checks, hand-off and
-  CI.
+  small solver case and the check with the engines flattened (on R8), and
+  the figures at release 1.1's power (R11) with the top's margin.
+- ``release.rst``: the release run R9 of release 1.0, its sign-off, checks,
+  hand-off and CI.
+- ``release-1.1.rst``: R10 and the release run R11 of release 1.1, its
+  sign-off at ``--release``, checks, hand-off, GDS digests and CI.

@@ -5,8 +5,9 @@ Run R8 left the top's ir check open at 1.82% on VDD and 1.88% on VSS,
 against the top's 1.5%, both at the node of ``u_engine4``. The record of
 that pass (``third-pass.rst``) put this down to the solver drawing each
 engine's current through a few rows of its M5 pins, but did not show it.
-This record shows the cause and what now stands in. No layout changed, so
-every figure here is of R8's routed databases and sign-off reports.
+This record shows the cause and what stood in. No layout changed, so
+every figure here is of R8's routed databases and sign-off reports, but for
+the section Release 1.1, which gives R11's on the same layout.
 
 Earlier attempts
 ----------------
@@ -103,13 +104,64 @@ Top's own cells, flattened       0.617%      0.625%      ``check-ir-spread``
 Engine alone                     0.52%       0.49%       sign-off, ``strip_engine``
 ===============================  ==========  ==========  =====================
 
-What stays open
----------------
+Release 1.1: the power of Revision 1
+------------------------------------
 
-The top's ir item is in ``signoff/pending`` as a ``tool:`` row with R8's
-figures, and the top therefore ends SIGNOFF OPEN. The grid was not changed:
-with the engines drawing as in their own runs, the top reads half its
-limit, and the worst point lies in an engine. The chip's M8 pitch of 20 um
-behind the feed points is still an assumption, which the integration notes
-state as a requirement on the chip. The project's IR sum (``check-ir``)
-still adds sign-off's 1.82% to the engine's 0.52%, and passes at 2.34%.
+Revision 1 of the specification changed the power behind the drop, not the
+metal: power over the workload's busy window (2,647.0 to 5,052.7 ns), and
+each memory at its estimate in all. The engine's run then gives 46.51 mW
+(63.56 mW before), of it 27.69 mW in its memories (47.86 mW), and the top's
+own cells 25.76 mW (24.04 mW). R11's layout is R9's, byte for byte. The
+lines below are from sign-off's reports of R9 (before) and R11 (after)::
+
+    R9   total 63.56 mW on the run test=workload,seed=1, mode func, corner TT       (strip_engine)
+    R11  total 46.51 mW on the run test=workload,seed=1, mode func, corner TT       (strip_engine)
+         activity is counted from 2647.04 to 5052.74 ns of the run's 6596.88
+    R9   fail drop/VDD: 1.8239 % (at most 1.5), 12.8 mV at u_engine4 (61.452, 80.595)
+    R9   fail drop/VSS: 1.879 % (at most 1.5), 13.2 mV at u_engine4 (61.26, 80.595)
+    R11  pass drop/VDD: 1.3373 % (at most 1.5), 9.36 mV at u_engine4 (61.452, 80.595)
+    R11  pass drop/VSS: 1.3789 % (at most 1.5), 9.65 mV at u_engine4 (61.26, 80.595)
+    R11  PASS ir VDD: strip_engine 0.52% + ink_split 1.34% = 1.86% (at most 3%)
+    R11  PASS ir VSS: strip_engine 0.49% + ink_split 1.38% = 1.87% (at most 3%)
+    R11  power: 3 fakeram_256x128 in strip_engine at 5.055 to 5.129 mW each, 2.1 mW of it added by the limits
+    R11  power: 4 fakeram_256x64 in strip_engine at 3.088 to 3.136 mW each, 0.1 mW of it added by the limits
+    R11  PASS ir_spread VDD 0.696% (4.87 mV) <= 1.5%
+    R11  PASS ir_spread VSS 0.666% (4.66 mV) <= 1.5%
+
+===============================  ==========  ==========  ==========  ==========
+Figure                           VDD, R9     VSS, R9     VDD, R11    VSS, R11
+===============================  ==========  ==========  ==========  ==========
+Engine alone, sign-off           0.52%       0.49%       0.52%       0.49%
+Top, engines as blocks           1.82%       1.88%       1.34%       1.38%
+Top, engines flattened           0.784%      0.748%      0.696%      0.666%
+Both levels (``check-ir``)       2.34%       2.37%       1.86%       1.87%
+===============================  ==========  ==========  ==========  ==========
+
+The engine's drop did not move: its worst point is a memory clock buffer at
+the core's north edge, which the memories' current does not reach. The
+top's drop fell with the engines' power. Each rail's worst point stayed at
+``u_engine4``'s node, and at that node the drop is nearly proportional to the
+engines' power: solving ``d = a * P_top + b * P_engine`` from the two runs
+gives the top's own cells about 0.01 points, so VSS would reach 1.5% at
+about 50.6 mW an engine and VDD at 52.2 mW.
+
+Before the release run, the two rails were also solved on their own (in a
+scratch folder, not a sign-off run) with R11's powers and the feed points
+that sign-off's check had moved onto the solver's nodes in R9: 1.34% on VDD
+and 1.38% on VSS in about 4 minutes and 8 GB a rail. Sign-off's check spends
+most of its two hours moving the feed points onto nodes before the last
+solve.
+
+Release 1.0's record
+--------------------
+
+In release 1.0 the top's ir item was in ``signoff/pending`` as a ``tool:``
+row with R8's figures, and the top ended SIGNOFF OPEN. The grid was not
+changed, then or for release 1.1: with the engines drawing as in their own
+runs, the top read half its limit, and the worst point lay in an engine. The
+chip's M8 pitch of 20 um behind the feed points is still an assumption,
+which the integration notes state as a requirement on the chip. The
+project's IR sum (``check-ir``) added sign-off's 1.82% to the engine's 0.52%,
+and passed at 2.34%. ``tests/cases/ir_solver`` stays, since it shows how
+sign-off draws a hardened block's current, which is why the top's sign-off
+figure remains the pessimistic one.
