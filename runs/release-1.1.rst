@@ -178,6 +178,6 @@ What failed or went unchecked
 - The hand-off's LEF was read by the timer and compared with the GDS, but not
   routed against by a chip-level router.
 - The equivalence checker's work folder lies beside the target of the
-  ``build`` link (``tools/eqcheck.mk``), so two checkouts whose build folders
+  ``build`` link (the equivalence rules in ``tools/``), so two checkouts whose build folders
   share a parent share it. The two CI runs here did not overlap, and make
   signoff does not run it.
