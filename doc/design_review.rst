@@ -195,7 +195,7 @@ Review of Revision 1 (the power behind the IR drop)
 Revision 1 of the specification (section Revision 1: the power behind the IR
 drop) changed the power that the IR drop rests on, after release 1.0. Its
 review read the requirements, the specification, the locked limits and
-release 1.0's run records. Run R10 is release 1.1.
+release 1.0's run records. Run R11 is release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ release 1.0's run records. Run R10 is release 1.1.
      - Both levels take power over the bench's ``window_start_ns`` to
        ``window_end_ns`` (limits, ``[power] from_ns`` and ``to_ns``), the
        window over which throughput is measured.
-     - sign-off's power check at both levels in R10 ("activity is counted
+     - sign-off's power check at both levels in R11 ("activity is counted
        from 2647.04 to 5052.74 ns of the run's 6596.88")
    * - R2
      - Each memory counted its view's own power plus the estimate: about
@@ -225,7 +225,7 @@ release 1.0's run records. Run R10 is release 1.1.
      - medium
      - The limits add only what brings each memory to at least its
        estimate: 0.1 mW to a curve memory, 2.1 mW to an error-line memory.
-     - sign-off's power report of the engine in R10: each curve memory
+     - sign-off's power report of the engine in R11: each curve memory
        3.09 to 3.14 mW, each error-line memory 5.06 to 5.13 mW, 27.69 mW of
        memory power; ``check-ir-spread`` prints the same powers
    * - R3
@@ -243,11 +243,12 @@ release 1.0's run records. Run R10 is release 1.1.
      - The limits' copies, ``runs/signoff.csv`` (engine power 27% lower),
        the pending row and the documents stated release 1.0's figures.
      - low
-     - The lock copied, the figures recorded from R10, the top's ir row
+     - The lock copied, the power figures recorded on R10's layout (which
+       is R11's), the top's ir row
        removed on its pass, and README, specification, integration notes,
-       release page and run records restated from R10.
-     - the ``lock`` check of both levels in R10 and the ``record`` check
-       of both levels' ``--release`` runs on R10
+       release page and run records restated from R11.
+     - the ``lock`` check of both levels and the ``record`` check of both
+       levels' ``--release`` runs in R11
 
 Review of release 1.0
 ---------------------
@@ -290,7 +291,7 @@ Findings on release 1.0's hand-off and documents.
      - The GDS is written with a fixed time (``GDS_TIME``), and each SPEF's
        ``*DATE`` is set to it.
      - ``make handoff``'s ``gds_repeat.rpt`` (the GDS streamed a second
-       time, one digest) and its bad input, and R10's GDS digest against
+       time, one digest) and its bad input, and R11's GDS digest against
        the GDS of the CI build
    * - H4
      - The README named only release 1.0.
