@@ -162,7 +162,9 @@ clean checkout with an empty build folder and an empty home folder, from
 
 For release 1.1, ``.ci/run`` ran the same way at commit d452325 from 13:47
 to 14:23 (35 min 32 s) and at the release commit 3b8dc9f from 14:44 to 15:20
-(35 min 43 s), beside R10 and R11, and passed both times.
+(35 min 43 s), beside R10 and R11, and passed both times. It passed once
+more at commit 8417042, which changes only documents and run records, from
+18:09 to 18:40 (30 min 54 s).
 
 RTL freeze
 ----------

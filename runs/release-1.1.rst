@@ -160,7 +160,8 @@ checkout with an empty build folder and an empty home folder, from 13:47 to
 after it, neither of which CI runs.
 It then ran at the release commit 3b8dc9f itself, in the same way, from
 14:44 to 15:20 (35 min 43 s) beside R11, and ended with exit code 0. Its
-GDS of each level has R11's digest.
+GDS of each level has R11's digest. A third run at commit 8417042, after the
+documents and this record, passed from 18:09 to 18:40 (30 min 54 s).
 
 What failed or went unchecked
 -----------------------------
