@@ -5,8 +5,9 @@ EQCHECK_THREADS = $(THREADS)
 EQCHECK_WALL_S = 1800
 
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so each level
-# runs in a real folder beside the build tree, with its inputs one folder below
-EQCHECK_DIR ?= $(dir $(realpath build))equivalence
+# runs in a real folder inside the build folder (the target of the build link where build is one,
+# so that no two checkouts share it), with its inputs one folder below
+EQCHECK_DIR ?= $(or $(realpath build),$(CURDIR)/build)/equivalence
 
 # Inputs held in function, and the scan outputs, which the RTL ties off and the scan stage rewires
 EQCHECK_CONSTANTS = scan_en=0 test_mode=0
