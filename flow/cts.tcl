@@ -153,6 +153,7 @@ if {[worst_slack -max] < 0} {
 }
 repair_timing -hold -hold_margin $env(FLOW_HOLD_MARGIN)
 
+regions_follow
 detailed_placement
 check_placement
 

@@ -110,6 +110,7 @@ while {$changed && $rounds < $env(FLOW_ECO_ROUNDS)} {
   repair_timing -hold -hold_margin $env(FLOW_ECO_HOLD_MARGIN)
   set changed [expr {[cell_masters] ne $before || [llength [unwired_nets]] > 0}]
   if {$changed} {
+    regions_follow
     detailed_placement
   }
   global_route -end_incremental

@@ -189,6 +189,41 @@ proc clear_of_straps {insts direction} {
 # Columns whose pins meet share a channel; line 0 and line 1 stand back to back, and each column
 # moves away from that gap, or from the core's edge, to clear the straps.
 set channel [expr {($core_width - 5 * $memory_width - $back_gap) / 3}]
+set channel_widths [list $channel $channel $channel]
+
+# With CHANNEL_WIDTHS = pins, each channel has its own least width (from the inputs of the
+# memories that face it, as above) and shares the rest in proportion to the signal pins that
+# face it: the first channel faces the lanes 0 and 1 curve pair and error line 0, the second
+# error lines 1 and 2, the third only the lanes 2 and 3 curve pair, so the third needs about half.
+proc signals {inst} {
+  set count 0
+  foreach term [[$inst getMaster] getMTerms] {
+    if {[$term getSigType] eq "SIGNAL"} {
+      incr count
+    }
+  }
+  return $count
+}
+if {$env(FLOW_CHANNEL_WIDTHS) eq "pins"} {
+  set curve_inputs [inputs [lindex $curve 0]]
+  set line_inputs [inputs [lindex $line 0]]
+  set facing [list [list $curve_inputs $curve_inputs $line_inputs] [list $line_inputs $line_inputs] \
+    [list $curve_inputs $curve_inputs]]
+  set curve_pins [signals [lindex $curve 0]]
+  set line_pins [signals [lindex $line 0]]
+  set pins [list [expr {2 * $curve_pins + $line_pins}] [expr {2 * $line_pins}] [expr {2 * $curve_pins}]]
+  set buffer_area [expr {5.0 * [$hold_buffer getWidth] * [$hold_buffer getHeight] / ($dbu * $dbu)}]
+  set least {}
+  foreach inputs_facing $facing {
+    lappend least [expr {2 * $halo + $buffer_area * [tcl::mathop::+ {*}$inputs_facing] / ($column_height * 0.5)}]
+  }
+  set spare [expr {3 * $channel - [tcl::mathop::+ {*}$least]}]
+  set channel_widths [lmap width $least count $pins {
+    expr {$width + $spare * $count / double([tcl::mathop::+ {*}$pins])}
+  }]
+  puts [format "memory channels by pins (%s): %s um, at least %s um" [join $pins /] \
+    [join [lmap width $channel_widths {format %.2f $width}] /] [join [lmap width $least {format %.2f $width}] /]]
+}
 set core_left $margin
 set core_top [expr {$margin + $core_height}]
 # The columns stop a little below the core's north edge. Nets between channels cross above them
@@ -207,13 +242,13 @@ set x $core_left
 place_memory [lindex $curve 0] $x [expr {$column_bottom - $stack_gap}] MY
 place_memory [lindex $curve 1] $x [expr {$column_bottom + $curve_height}] MY
 clear_of_straps [lrange $curve 0 1] 1
-set x [expr {$x + $memory_width + $channel}]
+set x [expr {$x + $memory_width + [lindex $channel_widths 0]}]
 place_memory [lindex $line 0] $x $column_bottom R0
 clear_of_straps [list [lindex $line 0]] -1
 set x [expr {$x + $memory_width + $back_gap}]
 place_memory [lindex $line 1] $x $column_bottom MY
 clear_of_straps [list [lindex $line 1]] 1
-set x [expr {$x + $memory_width + $channel}]
+set x [expr {$x + $memory_width + [lindex $channel_widths 1]}]
 place_memory [lindex $line 2] $x $column_bottom R0
 clear_of_straps [list [lindex $line 2]] -1
 set x [expr {$core_left + $core_width - $memory_width - double([lindex [track M5] 1]) / $dbu}]
@@ -242,6 +277,19 @@ foreach span [list $channel_1 $channel_2 $channel_3] {
   create_blockage -soft -region [list [lindex $span 0] $column_bottom [lindex $span 1] $core_top]
 }
 
+# Below each channel's mouth, where the memories' nets come down into the logic, cells may fill a
+# band FOOT_HEIGHT um high only to FOOT_DENSITY percent, so that those nets find vertical tracks
+# there (a height of 0 sets none). The band keeps clear of the tap cells: it starts two rows below
+# the halo's rows and a halo inside the channel's sides, under which the taps of the rows beside
+# the memories stand.
+if {$env(FLOW_FOOT_HEIGHT) > 0} {
+  foreach span [list $channel_1 $channel_2 $channel_3] {
+    set foot_top [expr {$row_height * floor(($column_bottom - $halo) / $row_height) - 2 * $row_height}]
+    create_blockage -soft -max_density $env(FLOW_FOOT_DENSITY) -region [list [expr {[lindex $span 0] + $halo}] \
+      [expr {$foot_top - $env(FLOW_FOOT_HEIGHT)}] [expr {[lindex $span 1] - $halo}] $foot_top]
+  }
+}
+
 # Taps, and rows cut around the memories
 tapcell -distance $env(FLOW_TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
@@ -255,6 +303,205 @@ for {set chain 0} {$chain < 4} {incr chain} {
 }
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude top:*
+
+# Lane regions, made after the pins are placed so that the pins stay where the free placement had
+# them and the engine's abstract does not change with the arrangement. A cell's unit comes from
+# its name where synthesis kept one: registers and memories keep their module's path (g_lane[k]
+# for lane k, u_error_line for the error line, and u_control, g_skew, u_packer and the input
+# registers for the units that get no region). Unnamed logic mostly feeds the registers of its
+# own module, so it first takes the unit that is most frequent among the cells it drives, a stage
+# at a time back from the registers; what is left takes the unit most frequent among the cells
+# that share a net with it. Wide nets (settings, resets) and the clock and scan pins tie units
+# together and take no part.
+proc unit_of_name {name} {
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.} $name -> lane]} {
+    return lane$lane
+  }
+  if {[string match u_error_line.* $name]} {
+    return line
+  }
+  if {[string match u_control.* $name]} {
+    return control
+  }
+  if {[regexp {^g_skew\\?\[} $name]} {
+    return skew
+  }
+  if {[string match u_packer.* $name]} {
+    return packer
+  }
+  if {[regexp {^in_(data|valid|live|first)\M} $name]} {
+    return input
+  }
+  return ""
+}
+
+proc neighbours {inst drives_only} {
+  set found {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [[$term getMTerm] getName] in {CLK SI SE} || ($drives_only && ![$term isOutputSignal])} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms] > 12} {
+      continue
+    }
+    foreach other $terms {
+      if {$other ne $term && [[$other getMTerm] getName] ni {CLK SI SE}} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+
+proc assign_units {} {
+  global block unit
+  set open {}
+  foreach inst [$block getInsts] {
+    set name [unit_of_name [$inst getName]]
+    if {$name ne ""} {
+      set unit($inst) $name
+    } elseif {![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+      lappend open $inst
+    }
+  }
+  foreach drives_only {1 0} {
+    while {[llength $open] > 0} {
+      set found {}
+      set rest {}
+      foreach inst $open {
+        array unset votes
+        foreach other [neighbours $inst $drives_only] {
+          if {[info exists unit($other)]} {
+            incr votes($unit($other))
+          }
+        }
+        set best ""
+        set most 0
+        foreach name [lsort [array names votes]] {
+          if {$votes($name) > $most} {
+            set best $name
+            set most $votes($name)
+          }
+        }
+        if {$best eq ""} {
+          lappend rest $inst
+        } else {
+          lappend found $inst $best
+        }
+      }
+      if {[llength $found] == 0} {
+        break
+      }
+      foreach {inst name} $found {
+        set unit($inst) $name
+      }
+      set open $rest
+    }
+  }
+}
+
+# The arrangement names the units' columns from west to east; "none" leaves placement free.
+# Each column spans the band between the core's south edge and the memories' halo, and its width
+# is its unit's cell area at the engine's utilization over the band's height. Lanes 0 and 1 stand
+# from the west edge under their curve pair and lanes 2 and 3 from the east edge under theirs;
+# any other column is centred under the error-line columns between them. The router's regions
+# are closed to all other cells, so the cells that no region holds (engine control, the skew
+# lines, the packer, the port buffers) have the rest of the core, and the buffers that later
+# stages add join the region of the cells they serve (regions_follow). A region's cell area grows
+# by LANE_GROWTH from synthesis to routing with those buffers, so its width allows for that.
+set arrangement $env(FLOW_LANE_ARRANGEMENT)
+if {$arrangement ne "none"} {
+  array set unit {}
+  assign_units
+  array set unit_area {}
+  foreach {inst name} [array get unit] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      if {![info exists unit_area($name)]} {
+        set unit_area($name) 0.0
+      }
+      set unit_area($name) [expr {$unit_area($name) + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+  }
+  set band_bottom $margin
+  set band_top [expr {$row_height * floor(($column_bottom - $halo) / $row_height)}]
+  set band_height [expr {$band_top - $band_bottom}]
+  set core_right [expr {$core_left + $core_width}]
+  # A column may hold several units, named with + between them (lane0+lane1)
+  foreach name $arrangement {
+    foreach part [split $name +] {
+      if {![info exists unit_area($part)]} {
+        error "lane arrangement: no cells of unit $part"
+      }
+      set column_of($part) $name
+    }
+    set unit_area($name) [tcl::mathop::+ {*}[lmap part [split $name +] {set unit_area($part)}]]
+  }
+  foreach name $arrangement {
+    set column_width($name) [expr {$site_width * ceil($unit_area($name) * $env(FLOW_LANE_GROWTH) / $env(FLOW_UTILIZATION) \
+      / $band_height / $site_width)}]
+  }
+  # West group from the west edge, east group from the east edge, the rest centred between them
+  set west {}
+  set east {}
+  set middle {}
+  foreach name $arrangement {
+    if {[lindex [split $name +] 0] in {lane0 lane1}} {
+      lappend west $name
+    } elseif {[lindex [split $name +] 0] in {lane2 lane3}} {
+      lappend east $name
+    } else {
+      lappend middle $name
+    }
+  }
+  set x $core_left
+  foreach name $west {
+    set column_span($name) [list $x [expr {$x + $column_width($name)}]]
+    set x [expr {$x + $column_width($name)}]
+  }
+  set west_end $x
+  set x $core_right
+  foreach name [lreverse $east] {
+    set column_span($name) [list [expr {$x - $column_width($name)}] $x]
+    set x [expr {$x - $column_width($name)}]
+  }
+  set east_start $x
+  set middle_width 0.0
+  foreach name $middle {
+    set middle_width [expr {$middle_width + $column_width($name)}]
+  }
+  set centre [expr {([[[lindex $line 0] getBBox] xMin] + [[[lindex $line 2] getBBox] xMax]) / 2.0 / $dbu}]
+  set x [expr {$site_width * round(($centre - $middle_width / 2) / $site_width)}]
+  set x [expr {min(max($x, $west_end), $east_start - $middle_width)}]
+  if {$x < $west_end} {
+    error "lane arrangement: the columns need more than the core's width"
+  }
+  foreach name $middle {
+    set column_span($name) [list $x [expr {$x + $column_width($name)}]]
+    set x [expr {$x + $column_width($name)}]
+  }
+  foreach name $arrangement {
+    lassign $column_span($name) x0 x1
+    set region [odb::dbRegion_create $block region_[string map {+ _} $name]]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($band_top * $dbu)}]
+    set members 0
+    foreach {inst owner} [array get unit] {
+      if {[info exists column_of($owner)] && $column_of($owner) eq $name && ![[$inst getMaster] isBlock]
+          && ($env(FLOW_LANE_MEMBERS) eq "all" || [unit_of_name [$inst getName]] eq $owner)} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    puts [format "region %s: %d cells, %.1f um2, x %.3f to %.3f, y %.3f to %.3f um (%.1f %% full)" \
+      $name $members $unit_area($name) $x0 $x1 $band_bottom $band_top \
+      [expr {100.0 * $unit_area($name) / (($x1 - $x0) * $band_height)}]]
+  }
+}
 
 report_stage floorplan
 write_db $env(FLOW_OUT).odb

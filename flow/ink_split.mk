@@ -17,9 +17,16 @@ ink_split_M7_STRAP_TRACKS = 16
 ink_split_M5_STRAP_PITCH = 4.32
 ink_split_V5_CUT_PITCH = 0.058
 
-# Placement; SLVT cells at most this share in percent, at each level
+# Placement; SLVT cells at most this share in percent, at each level. At a density of 0.6 the
+# register block and the drop merger pack the spine where the pixel buses of the eastern engines
+# pass, and global route overflows there on M2 and M4 (201 edges in release 1.1); 0.45 spreads
+# them (54 edges on the engine of the trials, for 6% more wire), but release 1.1 keeps 0.6,
+# since the engine stays as it was (run record "Lanes and memory channels", section Top).
 ink_split_SLVT_SHARE = 28
 ink_split_PLACE_DENSITY = 0.6
+ink_split_PLACE_SEED = 1
+ink_split_PLACE_NET_WEIGHT = 5
+ink_split_PLACE_CRITICAL_NETS = 10
 
 # Clock tree, route and ECO: slack kept in hand at both corners (ps), global-route capacity held
 # back on the signal layers, slew limit kept in hand (percent), longest unbuffered wire ahead of
@@ -31,6 +38,7 @@ ink_split_PLACE_DENSITY = 0.6
 ink_split_SETUP_MARGIN = 10
 ink_split_HOLD_MARGIN = 30
 ink_split_ROUTE_ADJUSTMENT = 0.25
+ink_split_ROUTE_SLVT_FIRST = 0
 ink_split_SLEW_MARGIN = 20
 ink_split_MAX_WIRE_LENGTH = 150
 ink_split_ECO_ROUNDS = 3

@@ -3,7 +3,12 @@
 source flow/load.tcl
 source flow/report.tcl
 
-global_placement -timing_driven -density $env(FLOW_PLACE_DENSITY)
+# The placer's draw: PLACE_SEED (1, the placer's default) changes its random choices, so that a
+# setting can be judged over several draws. PLACE_NET_WEIGHT scales how strongly slack weights
+# the nets and caps those weights, and PLACE_CRITICAL_NETS is the share of endpoints near the
+# worst slack whose nets it weights, in percent (the placer's defaults are 5 and 10).
+global_placement -timing_driven -density $env(FLOW_PLACE_DENSITY) -random_seed $env(FLOW_PLACE_SEED) \
+  -timing_driven_net_weight_max $env(FLOW_PLACE_NET_WEIGHT) -timing_driven_nets_percentage $env(FLOW_PLACE_CRITICAL_NETS)
 
 # Ports and limits; the inputs that case analysis holds (scan_en, test_mode) get their trees too,
 # by the router's option in FLOW_REPAIR_DESIGN
@@ -22,6 +27,7 @@ if {[worst_slack -max] < 0} {
   repair_timing -setup
 }
 
+regions_follow
 detailed_placement
 check_placement
 

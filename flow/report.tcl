@@ -65,3 +65,59 @@ proc report_stage {stage} {
   }
   close $channel
 }
+
+# Cells that a stage added (repair and clock buffers) join the placement region of the cells they
+# serve, since the router's regions are closed to every cell outside them: a cell with no region
+# whose connections lead to the members of one region alone, at least half of them, joins it, a
+# few rounds so that chains of buffers follow. Returns the number that joined; with no regions it
+# does nothing.
+proc regions_follow {} {
+  global block
+  if {[llength [$block getRegions]] == 0} {
+    return 0
+  }
+  set joined 0
+  for {set round 0} {$round < 4} {incr round} {
+    set found {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getRegion] ne "NULL" || [$master isBlock] || [$inst isFixed]
+          || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+        continue
+      }
+      array unset votes
+      set others 0
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          set region [$neighbour getRegion]
+          if {$region eq "NULL"} {
+            incr others
+          } else {
+            incr votes($region)
+          }
+        }
+      }
+      set regions [array names votes]
+      if {[llength $regions] == 1 && $votes([lindex $regions 0]) >= $others} {
+        lappend found $inst [lindex $regions 0]
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach {inst region} $found {
+      $region addInst $inst
+      incr joined
+    }
+  }
+  puts "cells that joined a placement region: $joined"
+  return $joined
+}

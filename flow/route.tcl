@@ -101,10 +101,13 @@ proc congestion {} {
   return "global route: $edges gcell edges over the adjusted capacity, by $tracks tracks in all"
 }
 
-# Global route; the router stops with an error on any overflow that it cannot remove
+# Global route; the router stops with an error on any overflow that it cannot remove. Its verbose
+# report gives the overflow by layer, and the congestion report of this first route is kept
+# (the repair's incremental route below writes the same file again).
 lassign [split $dfm_signal_layers -] bottom top
 set_global_routing_layer_adjustment $bottom-$top $env(FLOW_ROUTE_ADJUSTMENT)
-global_route -congestion_report_file $env(FLOW_REPORTS)/route_congestion.rpt
+global_route -verbose -congestion_report_file $env(FLOW_REPORTS)/route_congestion.rpt
+file copy -force $env(FLOW_REPORTS)/route_congestion.rpt $env(FLOW_REPORTS)/global_route_congestion.rpt
 estimate_parasitics -global_routing
 report_figures global_route [list [congestion]]
 
@@ -115,8 +118,22 @@ global_route -start_incremental
 if {$env(FLOW_ROUTED_LIMITS)} {
   repair_design {*}$env(FLOW_REPAIR_DESIGN)
 }
-repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN)
+# Where ROUTE_SLVT_FIRST is set, setup first without SLVT and then with it where paths still
+# miss, as after the clock tree; otherwise with every flavour at once
+if {$env(FLOW_ROUTE_SLVT_FIRST)} {
+  set slvt [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use $slvt
+  repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN)
+  if {[worst_slack -max] < 0} {
+    unset_dont_use $slvt
+    set_dont_use $env(FLOW_DONT_USE)
+    repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN)
+  }
+} else {
+  repair_timing -setup -setup_margin $env(FLOW_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $env(FLOW_HOLD_MARGIN)
+regions_follow
 detailed_placement
 global_route -end_incremental -congestion_report_file $env(FLOW_REPORTS)/route_congestion.rpt
 check_placement

@@ -82,6 +82,11 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  # A flop in a placement region (the engine's lanes) leaves its scan twin there
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $name
   lappend scan_flops $scan_flop

@@ -10,6 +10,15 @@ strip_engine_MACRO_HALO = 2.0
 strip_engine_BACK_GAP = 2.0
 strip_engine_TOP_CHANNEL = 0.912
 strip_engine_TAP_DISTANCE = 25
+# Memory channel widths (even, or by the signal pins that face each channel), and a band below
+# each channel's mouth: its height in um (0 for none) and its cell density in percent. Release
+# 1.1 has even channels and no band. A strip of 2.4 um above the columns, channels by pins and
+# bands of 6 um took global route's overflow from 296 edges to 4 and the routed wire down by
+# 1.4%, but lost setup slack against release 1.1 at the same share of SLVT cells, so they are
+# not the default (run record "Lanes and memory channels", sections Channels and Draws).
+strip_engine_CHANNEL_WIDTHS = even
+strip_engine_FOOT_HEIGHT = 0
+strip_engine_FOOT_DENSITY = 50
 
 # Power grid: a pair of M5 straps each pitch, which the floorplan keeps off the memories' pin edges
 strip_engine_STRAP_PITCH = 4.32
@@ -20,6 +29,9 @@ strip_engine_STRAP_SPACING = 0.072
 # Placement; SLVT cells at most this share in percent, at each level
 strip_engine_SLVT_SHARE = 28
 strip_engine_PLACE_DENSITY = 0.72
+strip_engine_PLACE_SEED = 1
+strip_engine_PLACE_NET_WEIGHT = 5
+strip_engine_PLACE_CRITICAL_NETS = 10
 
 # Clock tree, route and ECO: slack kept in hand at both corners (ps), global-route capacity held
 # back on the signal layers, slew limit kept in hand (percent), longest unbuffered wire ahead of
@@ -30,9 +42,23 @@ strip_engine_PLACE_DENSITY = 0.72
 strip_engine_SETUP_MARGIN = 10
 strip_engine_HOLD_MARGIN = 20
 strip_engine_ROUTE_ADJUSTMENT = 0.10
+# Repair on the global routes without SLVT first, as after the clock tree (1), or with every
+# flavour at once (0, release 1.1)
+strip_engine_ROUTE_SLVT_FIRST = 0
 strip_engine_SLEW_MARGIN = 20
 strip_engine_MAX_WIRE_LENGTH = 0
 strip_engine_ECO_ROUNDS = 5
 strip_engine_ECO_SLEW_CHECK = 2
 strip_engine_ECO_HOLD_MARGIN = 12
 strip_engine_ROUTED_LIMITS = 1
+
+
+# Lane regions, tried for release 1.2 and not kept (run record "Lanes and
+# memory channels", section Lane regions): the units' columns from west
+# to east below the memories (lane0 lane1 line lane2 lane3, or lane0+lane1 for one column of two),
+# or none; the members of a region, every cell of its unit (all) or only the registers that keep
+# its name; and the growth of a region's cell area from synthesis to routing, 1.25 times in
+# release 1.1 (3,393.9 um2 after synthesis, 4,245.0 um2 routed)
+strip_engine_LANE_ARRANGEMENT = none
+strip_engine_LANE_MEMBERS = all
+strip_engine_LANE_GROWTH = 1.25
