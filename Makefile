@@ -225,11 +225,18 @@ FLOORPLAN_OPTIONS.$(TOP) = --straps M6 M7 --width 2400 --inside $(BUILD)/$(ENGIN
 	--thumbnail $(BUILD)/$(TOP)/floorplan_small.png
 FLOORPLAN_INPUTS.$(TOP) = $(BUILD)/$(ENGINE)/final.def
 .PHONY: floorplans
-floorplans: $(LEVELS:%=$(BUILD)/%/floorplan.png)
+floorplans: $(LEVELS:%=$(BUILD)/%/floorplan.png) $(LEVELS:%=$(BUILD)/%/congestion.png)
 $(BUILD)/%/floorplan.png: flow/floorplan_picture.py $(BUILD)/%/final.def $$(LEFS.$$*) $$(FLOORPLAN_INPUTS.$$*)
 	$(PYTHON) flow/floorplan_picture.py --def $(@D)/final.def --lefs $(LEFS.$*) --memories $(MEMORIES) \
 		$(FLOORPLAN_OPTIONS.$*) --out $@ > $(@D)/logs/floorplan_png.log 2>&1 \
 		|| { tail -20 $(@D)/logs/floorplan_png.log; false; }
+
+# The gcell edges over the adjusted capacity in the first global route, drawn over the cells as
+# global route found them (the clock tree stage's DEF), with a count by place in the log
+$(BUILD)/%/congestion.png: flow/floorplan_picture.py $(BUILD)/%/7_route.odb $$(LEFS.$$*) $$(FLOORPLAN_INPUTS.$$*)
+	$(PYTHON) flow/floorplan_picture.py --def $(@D)/6_cts.def --lefs $(LEFS.$*) --memories $(MEMORIES) \
+		--congestion $(@D)/reports/global_route_congestion.rpt $(filter-out --thumbnail %.png,$(FLOORPLAN_OPTIONS.$*)) \
+		--out $@ > $(@D)/logs/congestion_png.log 2>&1 || { tail -20 $(@D)/logs/congestion_png.log; false; }
 
 # Engine views for the top: the abstract, and Liberty written with one corner loaded at a time
 $(BUILD)/$(ENGINE)/stamps/views: private STAMP_WORDS += $(ENGINE_VIEWS_FROM)

@@ -61,6 +61,8 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=2400)
 parser.add_argument("--thumbnail", help="small picture without legend")
 parser.add_argument("--thumbnail-width", type=int, default=800)
+parser.add_argument("--congestion", help="global router's congestion report, whose gcell edges over capacity are drawn")
+parser.add_argument("--halo", type=float, default=2.0, help="memory halo in um, for sorting those edges by place")
 args = parser.parse_args()
 
 
@@ -229,6 +231,83 @@ def layer(fill, frame=None, dither=0, width=1):
     return layout.layer(len(styles), 0)
 
 
+def read_congestion(path, die):
+    """Gcell edges over the adjusted capacity: direction, box in database units, tracks over."""
+    edges = []
+    kind = over = None
+    entry = re.compile(r"bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)")
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if line.startswith("violation type:"):
+            kind = line.split(":", 1)[1].split()[0].lower()
+            if kind not in ("horizontal", "vertical"):
+                raise SystemExit(f"{path}:{number}: unknown violation type: {line}")
+        elif line.startswith("srcs:"):
+            continue
+        elif line.startswith("comment:"):
+            match = re.search(r"congestion:(\d+)", line)
+            if not match:
+                raise SystemExit(f"{path}:{number}: no congestion figure: {line}")
+            over = int(match[1])
+        elif line.startswith("bbox"):
+            match = entry.search(line)
+            if not match or kind is None or over is None:
+                raise SystemExit(f"{path}:{number}: entry not understood: {line}")
+            x1, y1, x2, y2 = (round(float(value) * 1000) for value in match.groups())
+            edges.append((kind, db.Box(x1, y1, x2, y2), over))
+            kind = over = None
+        elif line:
+            raise SystemExit(f"{path}:{number}: line not understood: {line}")
+    if kind is not None or over is not None:
+        raise SystemExit(f"{path}: last entry has no bbox")
+    return edges
+
+
+def place_of(box, memories, die, halo):
+    """Where an overflowed edge lies: between memory columns, above them, at their feet, by a
+    memory's side, along the port edge (south), or among the logic."""
+    centre = box.center()
+    halo = round(halo * 1000)
+    top = max(memory.top for memory in memories)
+    bottom = min(memory.bottom for memory in memories)
+    if centre.y > top:
+        return "strip above the memory columns"
+    lefts = sorted(memories, key=lambda memory: memory.left)
+    if centre.y >= bottom:
+        for memory in memories:
+            if memory.contains(centre):
+                return "over a memory"
+        for west in lefts:
+            east = [memory for memory in lefts if memory.left >= west.right]
+            if east and west.right <= centre.x <= min(memory.left for memory in east):
+                near = centre.x - west.right <= halo or min(memory.left for memory in east) - centre.x <= halo
+                return "memory channels, in a halo" if near else "memory channels"
+        return "beside the memory columns"
+    if centre.y >= bottom - halo - 1000:
+        return "at the memory columns' feet"
+    if centre.y <= die.bottom + 3000:
+        return "along the port edge"
+    return "among the logic below the memories"
+
+
+def place_at_top(box, engines, die):
+    """Where an overflowed edge of the top lies: over an engine, in the spine between the rows of
+    engines, in a channel between two engines of a row, in the margin round them, or elsewhere."""
+    centre = box.center()
+    for engine in engines:
+        if engine.contains(centre):
+            return "over an engine"
+    north = [engine for engine in engines if engine.center().y > die.center().y]
+    south = [engine for engine in engines if engine.center().y <= die.center().y]
+    if north and south and max(e.top for e in south) <= centre.y <= min(e.bottom for e in north):
+        return "spine between the rows of engines"
+    for row in (north, south):
+        if row and min(e.bottom for e in row) <= centre.y <= max(e.top for e in row):
+            if min(e.left for e in row) <= centre.x <= max(e.right for e in row):
+                return "channel between two engines"
+    return "margin round the engines"
+
+
 def colors(design_name):
     table = {label: hex_color(color) for pattern, label, color in UNITS[design_name]}
     table.update({label: hex_color(color) for label, color in GREYS.items()})
@@ -311,6 +390,24 @@ for rail, box in level["straps"]:
 die = level["die"]
 top.shapes(outline_layer).insert(die)
 
+# Overflowed gcell edges, enlarged to be seen, with a count by place and direction
+congestion = read_congestion(args.congestion, die) if args.congestion else None
+if congestion is not None:
+    congestion_layers = {"horizontal": layer(0xff0000, 0x000000), "vertical": layer(0x000000, 0x000000)}
+    memory_boxes = []
+    engine_boxes = [box for name, master, orient, box in blocks]
+    for name, master, x, y, orient in level["cells"]:
+        if master in args.memories:
+            width, height = sizes[master]
+            if ORIENTS[orient] % 2:
+                width, height = height, width
+            memory_boxes.append(db.Box(x, y, x + width, y + height))
+    places = collections.Counter()
+    for kind, box, over in congestion:
+        top.shapes(congestion_layers[kind]).insert(box.enlarged(300, 300))
+        where = place_at_top(box, engine_boxes, die) if engine_boxes else place_of(box, memory_boxes, die, args.halo)
+        places[(where, kind)] += 1
+
 # Legend at the right of the die
 size = round(max(die.width(), die.height()) * 0.011)
 x = die.right + 3 * size
@@ -320,6 +417,8 @@ entries.append(("memories in a pale tint of their unit", None))
 if inner:
     entries.append((f"inside the engines ({inner['design']})", None))
     entries += [(label, inside_layers[label]) for label in inside_colors]
+if congestion is not None:
+    entries += [(f"gcell edge over capacity, {kind}", congestion_layers[kind]) for kind in ("horizontal", "vertical")]
 if level["straps"]:
     entries += [(f"{rail} straps ({' and '.join(args.straps)})", strap_layers[rail]) for rail in ("VDD", "VSS")]
 for label, index in entries:
@@ -350,7 +449,9 @@ def save(path, box, width):
     box = box.to_dtype(layout.dbu).enlarged(2 * size / 1000, 2 * size / 1000)
     height = round(width * box.height() / box.width())
     view.save_image_with_options(path, width, height, 0, 3, 0, box, False)
-    png_comment(path, f"Generated by flow/floorplan_picture.py from the routed DEF of {design}")
+    what = "the DEF of the clock tree stage, with global route's gcell edges over capacity," if congestion is not None \
+        else "the routed DEF"
+    png_comment(path, f"Generated by flow/floorplan_picture.py from {what} of {design}")
     print(f"{path}: {width} x {height}")
 
 
@@ -372,3 +473,8 @@ drawn["clock tree"] = table["clock tree buffers"]
 drawn["repair buffers"] = table["repair buffers"]
 for label in unit_colors:
     print(f"  {label:32s} {seeds[label]:6d} {drawn[label]:7d}")
+if congestion is not None:
+    print(f"{design}: gcell edges over the adjusted capacity by place, horizontal and vertical "
+          f"({len(congestion)} in {args.congestion})")
+    for place in sorted({place for place, kind in places}):
+        print(f"  {place:40s} {places[(place, 'horizontal')]:6d} {places[(place, 'vertical')]:6d}")
