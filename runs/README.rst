@@ -4,8 +4,12 @@ Runs
 Every run that decided something, in order. Flow runs are named R and
 sign-off runs by their output folder under ``build/signoff``. WNS is setup
 at SS, hold at FF, both after the last stage reached. Overflow is the number
-of global-route edges over their adjusted capacity, and DRC the router's own
-markers on the final database. Area is the die.
+of places in the first global route's congestion report, each a gcell edge
+over the capacity that the level's adjustment leaves (0.10 in the engine,
+0.25 at the top). In R8 to R11 and in every run of the lanes record, the
+router reported each of them with free tracks: none was over the raw capacity, so they are crowded
+places, not routes that cannot fit. DRC is the router's own markers on the
+final database. Area is the die.
 
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 Run                  Commit        Level         Stage      WNS (ps)   Hold (ps)   Overflow  DRC    Area (um2)
@@ -34,6 +38,22 @@ R10 stopped          d8c81db       strip_engine  GDS        +35.7      +19.2    
 R10 stopped          d8c81db       ink_split     GDS        +63.7      +25.4       201       0      174,460
 R11 release 1.1      3b8dc9f       strip_engine  GDS        +35.7      +19.2       296       0      17,360
 R11 release 1.1      3b8dc9f       ink_split     GDS        +63.7      +25.4       201       0      174,460
+L0 baseline          d621a70       strip_engine  GDS        +35.7      +19.2       296       0      17,360
+L1 lane columns      (3cb55bd)     strip_engine  global rt  -135.0     n/a         262       n/a    17,360
+L2 lane columns      (3cb55bd)     strip_engine  global rt  -137.1     n/a         135       n/a    17,360
+L3 lane halves       (3cb55bd)     strip_engine  global rt  -4.7       n/a         97        n/a    17,360
+C1 strip, channels   (3cb55bd)     strip_engine  GDS        +35.2      +18.8       17        0      17,360
+C2 C1 and feet       (3cb55bd)     strip_engine  GDS        +40.3      +18.9       4         0      17,360
+C3 C1, wider feet    (3cb55bd)     strip_engine  GDS        +30.2      +19.2       1         0      17,360
+D0 draw 1            (3cb55bd)     strip_engine  GDS        +38.9      +19.6       296       0      17,360
+D0 draw 2            (3cb55bd)     strip_engine  GDS        +35.8      +18.5       340       0      17,360
+D0 draw 3            (3cb55bd)     strip_engine  GDS        +42.9      +18.6       346       0      17,360
+D1 draw 1            (3cb55bd)     strip_engine  GDS        +26.3      +18.8       4         0      17,360
+D1 draw 2            (3cb55bd)     strip_engine  GDS        +33.1      +19.3       4         0      17,360
+D1 draw 3            (3cb55bd)     strip_engine  GDS        +32.7      +19.0       2         0      17,360
+E0 draw 2            (3cb55bd)     strip_engine  GDS        +29.6      +19.3       281       0      17,360
+T6 density 0.5       (3cb55bd)     ink_split     GDS        +68.9      +27.2       133       0      174,460
+T7 density 0.45      (3cb55bd)     ink_split     GDS        +63.8      +25.9       54        0      174,460
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 
 TNS was 0 at every level and stage listed. R1 ran on the tree that became
@@ -49,6 +69,13 @@ and its reports (but for synthesis's run time) are the same bytes as R8's. R10
 and R11 did the same at the commits named, and with the GDS written at a
 fixed time, R10, R11 and the CI build at commit d452325 gave one digest for
 each level's GDS (30c0123d... for the top, 24fe844a... for the engine).
+
+L0 to T7 are the runs of the run record Lanes and memory channels, each in a
+build folder of its own on the tree that became the commit in parentheses,
+with the settings that the record names; L1 to L3 were judged at global
+route and not routed on. L0 rebuilt R11's engine (the same GDS digest). The
+default build at that commit is still R11's, both levels to the byte. E0's
+other two draws and T8 (the top at 0.6 on C2's engine) are in the record.
 
 The trials of the third pass ran in build folders of their own on the tree
 that became the commit in parentheses: T1 with the straps kept off the
@@ -136,6 +163,14 @@ again                  folder
 ``strip_engine``       R11           strip_engine  PASS at ``--release``: 29 passed, ``record`` among them
 ``ink_split``          R11           ink_split     PASS at ``--release``: 30 passed, ``record`` and ``ir``
                                                    (1.34% VDD, 1.38% VSS) among them
+``so/b1``              C1            strip_engine  slack, electrical, power pass: setup +40.6 ps, hold
+                                                   +18.65 ps, 46.34 mW (``--only``, folder of its own)
+``so/b3``              C2            strip_engine  slack, electrical, power pass: setup +46.1 ps, hold
+                                                   +18.85 ps, 46.32 mW
+``so/c0``              D0 draw 1     strip_engine  slack, power pass: setup +46.0 ps, hold +18.93 ps,
+                                                   46.51 mW
+``so/c1``              D1 draw 1     strip_engine  slack, power pass: setup +32.2 ps, hold +18.51 ps,
+                                                   46.46 mW
 =====================  ============  ============  ========================================================
 
 CI
@@ -199,3 +234,7 @@ Records
   hand-off and CI.
 - ``release-1.1.rst``: R10 and the release run R11 of release 1.1, its
   sign-off at ``--release``, checks, hand-off, GDS digests and CI.
+- ``lanes.rst``: the lanes and memory channels for a release 1.2: release
+  1.1's worst paths, power by group and global-route congestion, the lane
+  regions, the channels, strip and feet, the draws, the placer's timing
+  weights and the top's density (L0 to T8), and why release 1.1 stays.
