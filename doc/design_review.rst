@@ -26,11 +26,15 @@ their ``+test=`` plusarg (tb/ink_split_tb.sv).
        router can reach the pins next to their shared edge (a pair's column
        is 84.096 um tall), and the error-line memories singly, along the edge
        away from the spine. The plan drew the lanes as vertical columns
-       below the memories; as built, no region holds a lane and the placer
-       interleaves them across the engine (the specification, section
-       Floorplan), and timing and routing closed that way.
+       below the memories; as built (release 1.1, run R11), no region holds a
+       lane and the placer puts each lane in two to four patches across the
+       engine (the specification, section Floorplan). Lanes fenced in
+       columns or in halves were tried and lengthened the wire, with setup
+       far behind at global route (run record Lanes and memory channels,
+       runs L1 to L3), so the patches stay.
      - floorplan check in CI (macros inside the core with halos,
-       orientation, pin sides) and the committed placement picture
+       orientation, pin sides), the committed placement picture, and the
+       lane runs L1 to L3
    * - 2
      - Engines draining alone break the stitch merge. With S = 6,144 and
        O = 64, engine 0 takes its last column at beat B while engine 1 is at

@@ -392,14 +392,40 @@ that it serves, and the three error-line memories singly between lanes 1 and
 the five or so hold buffers that each memory input needs. The lanes are
 vertical columns below them, lane 0 at the west, so that the nets between
 lanes stay short. The placer does not keep to that: no region holds a lane,
-and in R8 each lane lies in two or three patches across the engine's width,
-interleaved with its neighbours (``doc/strip_engine_floorplan.png``). Timing
-and routing closed that way, so no fences were added. The columns stop 0.912 um short of the core's north edge
+and in R8 (and release 1.1's R11, the same layout) each lane lies in two to
+four patches across the engine's width, interleaved with its neighbours
+(``doc/strip_engine_floorplan.png``).
+
+For release 1.2 the lanes were placed in regions by the data flow (run
+record Lanes and memory channels). A cell's lane comes from its register's
+name (``g_lane[k]``), and unnamed logic takes the lane of the cells it
+drives. Each region spans the band between the core's south edge and the
+memories' halo (60.2 um in run L2), as wide as its lane's cell area at the engine's
+utilization needs: at the synthesized areas of 601.5, 674.0, 672.1 and
+661.1 um2 for lanes 0 to 3 and 337.5 um2 for the error line, and 1.25
+times that for the buffers that later stages add, the columns are 20.1,
+22.6, 22.5 and 22.1 um wide, with the error line 11.3 um between lanes 1
+and 2. Lanes share few nets (about 160 between neighbours and 110 from lane
+3 to the error line) against about 5,000 inside each, and the columns
+stretched each lane's own nets: the placed wire grew 18% and setup fell by
+140 ps at global route. Two regions of two lanes each did better but still
+trailed the free placement, so no regions are set and the patches stay.
+
+The columns stop 0.912 um short of the core's north edge
 (19 M4 tracks), and with the core margin that leaves a strip of about 2 um
 above them. Nets between channels cross the columns there. With the columns
 flush, the strip overflowed by three tracks on a trial layout, and the
 router sent a memory enable round the columns' feet, some 360 um, which
-broke the slew limit.
+broke the slew limit. In release 1.1's global route this strip still holds
+177 of the 296 gcell edges over the adjusted capacity (the error-line
+memories' shared write data crossing from the first channel to the second),
+and the first two channels, which face 542 and 532 signal pins against the
+third's 276, hold most of the rest at their mouths. A strip of 2.4 um,
+channels sized by those pins (9.9, 10.0 and 6.8 um) and a half-empty band
+below each mouth left 4 such edges and 0.9 to 2.1% less wire, but lost
+setup slack in every draw of the placer at release 1.1's share of SLVT cells
+(+32.2 ps in sign-off against +44.7 ps), so release 1.1 keeps the strip of
+0.912 um and even channels (run record Lanes and memory channels).
 
 A memory's signal pins all lie on one edge, 24 nm deep, with its M4 supply
 strips starting 24 nm further in. An engine M5 supply strap that crosses that

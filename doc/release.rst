@@ -7,8 +7,15 @@ empty build folder, which ran the sign-off command at both levels with
 ``--release``, followed by ``make handoff`` in the same checkout at
 the same commit.
 The RTL is that of commit 976645d, and R11's layout is byte for byte that of
-release 1.0 (runs R8 and R9). Later commits change only documents and run
-records (``runs/release-1.1.rst``).
+release 1.0 (runs R8 and R9). Later commits add flow settings whose defaults
+are R11's, documents and run records (``runs/release-1.1.rst``); the default
+build at each of them gives R11's GDS at both levels.
+
+Release 1.1 stays the release after the work towards a release 1.2, which
+tried to place the engine's lanes by the data flow, to widen the strip above
+its memory columns and size its channels by their pins: none of those
+layouts was better than R11 on every figure (the run record Lanes and memory
+channels, section Best figure of each target), so no release 1.2 was made.
 
 What changed from release 1.0
 -----------------------------
@@ -102,7 +109,12 @@ Known weaknesses
   router's, which read about 11% more capacitance on the top.
 - The engine's lanes are not placed in columns as the specification's
   floorplan describes. The placer interleaves them, and timing and routing
-  closed that way.
+  closed that way; lanes fenced in columns lengthened the wire and broke
+  setup at global route (the run record Lanes and memory channels).
+- The engine's global route has 296 gcell edges over the adjusted capacity,
+  all with free tracks: 177 in the strip above the memory columns and most
+  of the rest at the mouths of the first two channels. Detailed routing
+  clears them, but an ECO there has little room.
 - The decks were run on 357 of the top's 1,785 windows and 39 of the
   engine's 192, as the sign-off command draws them.
 
