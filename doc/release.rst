@@ -115,6 +115,10 @@ Known weaknesses
   all with free tracks: 177 in the strip above the memory columns and most
   of the rest at the mouths of the first two channels. Detailed routing
   clears them, but an ECO there has little room.
+- The router times the engine's input port paths from the clock's edge at
+  zero, where sign-off counts the reference register's clock arrival (about
+  195 ps), so the flow neither places nor repairs for them. Release 1.1's
+  worst such path has +92.7 ps in sign-off.
 - The decks were run on 357 of the top's 1,785 windows and 39 of the
   engine's 192, as the sign-off command draws them.
 

@@ -340,10 +340,11 @@ Weaknesses found
 - The flow times the engine's input ports about 196 ps more kindly than
   sign-off: the configuration path from ``cfg_data`` to
   ``u_control.width_last`` reads +226.8 ps in the flow and +32.2 ps in
-  sign-off on D1, the difference being about the clock's insertion at the
-  register. In R11 the path has +92.7 ps in sign-off, so it does not bind
-  release 1.1, but a new floorplan can move such registers away from their
-  ports unseen. Not changed.
+  sign-off on D1: sign-off starts the input's external delay at the
+  reference register's clock arrival (194.7 ps), and the router at zero. In
+  R11 the path has +92.7 ps in sign-off, so it does not bind release 1.1,
+  but a new floorplan can move such registers away from their ports unseen.
+  Not worked round.
 - The flow's setup slack moves by about 10 ps from one draw of the placer to
   the next (D0 and D1), as much as the changes judged here, so a single run
   decides nothing; three draws were run for each floorplan, one of each
