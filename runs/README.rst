@@ -52,6 +52,8 @@ D1 draw 1            (3cb55bd)     strip_engine  GDS        +26.3      +18.8    
 D1 draw 2            (3cb55bd)     strip_engine  GDS        +33.1      +19.3       4         0      17,360
 D1 draw 3            (3cb55bd)     strip_engine  GDS        +32.7      +19.0       2         0      17,360
 E0 draw 2            (3cb55bd)     strip_engine  GDS        +29.6      +19.3       281       0      17,360
+F0 draw 1            (3cb55bd)     strip_engine  GDS        +27.5      +19.2       62        0      17,360
+F0 draw 2            (3cb55bd)     strip_engine  GDS        +23.9      +19.0       14        0      17,360
 T6 density 0.5       (3cb55bd)     ink_split     GDS        +68.9      +27.2       133       0      174,460
 T7 density 0.45      (3cb55bd)     ink_split     GDS        +63.8      +25.9       54        0      174,460
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
@@ -70,7 +72,7 @@ and R11 did the same at the commits named, and with the GDS written at a
 fixed time, R10, R11 and the CI build at commit d452325 gave one digest for
 each level's GDS (30c0123d... for the top, 24fe844a... for the engine).
 
-L0 to T7 are the runs of the run record Lanes and memory channels, each in a
+L0 to F0 are the runs of the run record Lanes and memory channels, each in a
 build folder of its own on the tree that became the commit in parentheses,
 with the settings that the record names; L1 to L3 were judged at global
 route and not routed on. L0 rebuilt R11's engine (the same GDS digest). The

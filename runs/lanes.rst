@@ -195,8 +195,8 @@ which the flow reads 196 ps better than sign-off (below, Weaknesses).
 
 .. image:: lanes/feet9.png
 
-Draws at R11's SLVT share (runs D0 and D1)
-------------------------------------------
+Draws at R11's SLVT share (runs D0, D1 and F0)
+----------------------------------------------
 
 ``ROUTE_SLVT_FIRST = 1`` makes the repair on the global routes try without
 SLVT first and add it only where paths still miss, as the clock-tree stage
@@ -213,11 +213,14 @@ D0                  3     346 (664)          +42.9       n/a             n/a    
 D1 C2's floorplan   1     4 (4)              +26.3       +32.2           +18.51         46.46       1656          3.7       214,744
 D1                  2     4 (4)              +33.1       n/a             n/a            n/a         1748          3.6       215,271
 D1                  3     2 (2)              +32.7       n/a             n/a            n/a         1666          4.5       215,801
+F0 strip of 2.4 um  1     62 (79)            +27.5       n/a             n/a            n/a         1677          4.7       212,682
+F0                  2     14 (14)            +23.9       n/a             n/a            n/a         1912          3.7       213,062
 ==================  ====  =================  ==========  ==============  =============  ==========  ============  ========  ===========
 
 Settings: D0 ``strip_engine_ROUTE_SLVT_FIRST=1 strip_engine_PLACE_SEED=N``;
 D1 adds ``strip_engine_TOP_CHANNEL=2.4 strip_engine_CHANNEL_WIDTHS=pins
-strip_engine_FOOT_HEIGHT=6``. Over the draws C2's floorplan keeps its
+strip_engine_FOOT_HEIGHT=6``, and F0 only ``strip_engine_TOP_CHANNEL=2.4``
+(two draws). Over the draws C2's floorplan keeps its
 overflow of 2 to 4 edges and 0.9 to 2.1% less wire, but its flow setup slack
 is lower in every draw (+30.7 ps on average against +39.2 ps), and D1's first draw is 13.8 ps short of D0's in
 sign-off. D1's 20 worst endpoints in sign-off (the same table as the
@@ -252,8 +255,11 @@ Its worst endpoint is the control register above, now +32.2 ps (R11
 +92.7 ps, D0 +87.9 ps). Without it, D1's worst is +33.4 ps inside lane 0,
 behind 7 full adders with a longest net of 17.9 um. With the taller strip the
 band of logic below the memories is 1.5 um lower, and the foot bands take
-three more areas of 6 um from it; which part of the loss each change causes
-was not separated.
+three more areas of 6 um from it. The strip alone (F0) already loses setup
+in both its draws (+27.5 and +23.9 ps in the flow, worst paths again from
+one lane's ``loop_slot`` into the next), while it takes the overflow to 62
+and 14 edges and the wire down 1.7%; so the loss is not the channels' or the
+bands' alone. Why a lower band costs the cross-lane paths was not found.
 
 Stronger timing weights in placement (run E0)
 ---------------------------------------------
