@@ -203,6 +203,14 @@ to 14:23 (35 min 32 s) and at the release commit 3b8dc9f from 14:44 to 15:20
 more at commit 8417042, which changes only documents and run records, from
 18:09 to 18:40 (30 min 54 s).
 
+After the lanes record, ``.ci/run`` ran at commit a91ecdd (the lock with the
+testbench, the flow settings at release 1.1's defaults and the equivalence
+folder inside the build folder), in a clean checkout with an empty build
+folder and an empty home folder, from 21:04 to 21:36 (31 min 45 s), and
+passed. Its build gave R11's GDS digest at both levels, and the equivalence
+checker ran in ``build/equivalence`` of that checkout. Later commits change
+only documents and run records.
+
 RTL freeze
 ----------
 
