@@ -120,7 +120,10 @@ Known weaknesses
   195 ps), so the flow neither places nor repairs for them. Release 1.1's
   worst such path has +92.7 ps in sign-off.
 - The decks were run on 357 of the top's 1,785 windows and 39 of the
-  engine's 192, as the sign-off command draws them.
+  engine's 192, as the sign-off command draws them. Two further draws at
+  each level on R11's layout found nothing either, and with R11's they
+  cover 684 and 74 windows (the run record Release run R11, section
+  Further draws of the deck).
 
 Release 1.0
 -----------

@@ -173,6 +173,10 @@ again                  folder
                                                    46.51 mW
 ``so/c1``              D1 draw 1     strip_engine  slack, power pass: setup +32.2 ps, hold +18.51 ps,
                                                    46.46 mW
+``drc_engine_seed4``,  R11's layout  strip_engine  drc passes on two more draws of 39 of 192 windows;
+``drc_engine_seed5``                               74 windows over the three draws with R11's
+``drc_top_seed2``,     R11's layout  ink_split     drc passes on two more draws of 357 of 1785 windows;
+``drc_top_seed3``                                  684 windows over the three draws with R11's
 =====================  ============  ============  ========================================================
 
 CI

@@ -175,10 +175,43 @@ What failed or went unchecked
   50.6 mW an engine) is an estimate from two solves by superposition, not a
   solve at that power.
 - The decks ran on the windows that the sign-off command drew (357 of 1,785
-  at the top, 39 of 192 in the engine), and no other draw was run on R11.
+  at the top, 39 of 192 in the engine). Two further draws on R11's layout
+  followed (below, Further draws of the deck).
 - The hand-off's LEF was read by the timer and compared with the GDS, but not
   routed against by a chip-level router.
-- The equivalence checker's work folder lies beside the target of the
+- The equivalence checker's work folder lay beside the target of the
   ``build`` link (the equivalence rules in ``tools/``), so two checkouts whose build folders
-  share a parent share it. The two CI runs here did not overlap, and make
-  signoff does not run it.
+  share a parent shared it. The two CI runs here did not overlap, and make
+  signoff does not run it. It now lies inside the build folder.
+
+Further draws of the deck
+-------------------------
+
+After release 1.1, the default build of the flow as at commit b2dd16e, whose
+flow later commits do not change (R11's layout, both GDS digests as R11's),
+was checked by the deck again with two other draws of
+windows at each level, each in an output folder of its own:
+``signoff run signoff/NAME.toml --only drc --seed N -j 4 --out
+build/signoff/drc_LEVEL_seedN``. R11's own draw is the default seed.
+``flow/drc_windows.py`` counts the windows of each draw that no draw before
+it held, from the window files that each run writes.
+
+============  ============  =======  ====================  =============  ==========
+Level         Draw          Windows  New to the draws      Covered        Verdict
+============  ============  =======  ====================  =============  ==========
+strip_engine  R11           39       39                    39 of 192      pass, 0
+strip_engine  seed 4        39       22                    61 (31.8%)     pass, 0
+strip_engine  seed 5        39       13                    74 (38.5%)     pass, 0
+ink_split     R11           357      357                   357 of 1785    pass, 0
+ink_split     seed 2        357      174                   531 (29.7%)    pass, 0
+ink_split     seed 3        357      153                   684 (38.3%)    pass, 0
+============  ============  =======  ====================  =============  ==========
+
+Each draw found no marker beyond the 10 to 13 rules that stock blocks break
+too (the engine 13,511 and 13,595 such markers in seeds 4 and 5, the top
+149,480 and 149,470 in seeds 2 and 3), and the GDS matched the database in
+wires, vias, pins and cells. The top's draws took 2,190 and 2,142 s, the
+engine's 302 and 308 s. Seeds 2 and 3 of the engine had passed on R8's
+layout, which is R11's (``engine_drc_seed2`` and ``engine_drc_seed3`` in the
+runs table); their window files were not kept, so they are not in the count,
+and seeds 4 and 5 were drawn here instead.
