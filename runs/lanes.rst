@@ -15,6 +15,13 @@ figures are from ``signoff run ... -D flow=build/NAME --only slack,power``
 (C1 and C2 with ``electrical`` too) on that layout, each in an output folder
 of its own.
 
+Each picture is drawn by ``flow/floorplan_picture.py --congestion`` from the
+DEF that global route started from (the clock-tree stage's), with the cells
+coloured by unit and each gcell edge of the first global route over the
+adjusted capacity marked (red horizontal, black vertical). The routed
+layouts keep those places; the repair on the global routes and the ECO add
+buffers and resize cells.
+
 Outcome: no layout tried was better than release 1.1 (run R11) on every
 figure. The floorplan changes of runs C1 to C3 took global route from 296
 edges over capacity to 4 or fewer and shortened the routed wire, but at R11's
@@ -261,6 +268,13 @@ one lane's ``loop_slot`` into the next), while it takes the overflow to 62
 and 14 edges and the wire down 1.7%; so the loss is not the channels' or the
 bands' alone. Why a lower band costs the cross-lane paths was not found.
 
+D1's first draw and F0's first draw (F0's 62 edges are all in and at the
+mouths of the channels, none in the strip any more):
+
+.. image:: lanes/draw_d1_seed1.png
+
+.. image:: lanes/draw_f0_seed1.png
+
 Stronger timing weights in placement (run E0)
 ---------------------------------------------
 
@@ -282,6 +296,11 @@ E0                    3     348 (942)          +30.6       6.0       219,444
 round when this record was written. Setup came out 6 to 12 ps below D0's
 draw for draw, with more wire; the weights were not taken further, and stay
 at the placer's defaults.
+
+E0's second draw: the stronger weights leave the strip's 177 edges as
+they were.
+
+.. image:: lanes/draw_e0_seed2.png
 
 Top (runs T5 to T8)
 -------------------
