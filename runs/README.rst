@@ -251,4 +251,5 @@ Records
 - ``lanes.rst``: the lanes and memory channels for a release 1.2: release
   1.1's worst paths, power by group and global-route congestion, the lane
   regions, the channels, strip and feet, the draws, the placer's timing
-  weights and the top's density (L0 to T8), and why release 1.1 stays.
+  weights, the strip alone and the top's density (L0 to F0, T5 to T8), and
+  why release 1.1 stays.
