@@ -287,15 +287,14 @@ same three draws as D0.
 ====================  ====  =================  ==========  ========  ===========
 Run                   Seed  GR edges (tracks)  Flow setup  SLVT (%)  Routed wire
 ====================  ====  =================  ==========  ========  ===========
-E0 weights 10 and 20  1     250 (581)          +26.7 (r)   4.9 (r)   219,648 (r)
+E0 weights 10 and 20  1     250 (581)          +27.3       5.1       219,575
 E0                    2     281 (745)          +29.6       4.5       218,872
 E0                    3     348 (942)          +30.6       6.0       219,444
 ====================  ====  =================  ==========  ========  ===========
 
-(r): after the route stage; that run's ECO stage was still in its second
-round when this record was written. Setup came out 6 to 12 ps below D0's
-draw for draw, with more wire; the weights were not taken further, and stay
-at the placer's defaults.
+Setup came out 6 to 12 ps below D0's draw for draw, with more wire and a
+higher SLVT share; the weights were not taken further, and stay at the
+placer's defaults.
 
 E0's second draw: the stronger weights leave the strip's 177 edges as
 they were.
