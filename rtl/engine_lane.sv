@@ -44,8 +44,6 @@ module engine_lane #(
   output logic                             last_end,
   output logic                             last_valid,
   output logic                             last_slot,
-  output logic                             loop_valid,
-  output logic                             loop_slot,
   output logic                             out_valid,
   output logic                             out_slot,
   output logic                             out_live,
@@ -71,6 +69,8 @@ module engine_lane #(
   logic       start_prep;
   logic       end_prep;
   logic       live_last;
+  logic       loop_valid;
+  logic       loop_slot;
   logic       live_loop;
   logic       end_loop;
 
@@ -80,27 +80,21 @@ module engine_lane #(
 
   always_ff @(posedge clk) begin
     valid_read <= item_valid;
-    slot_read <= item_slot;
     valid_interp <= valid_read;
-    slot_interp <= slot_read;
     live_interp <= live_read;
     start_interp <= start_read;
     end_interp <= end_read;
     valid_prep <= valid_interp;
-    slot_prep <= slot_interp;
     live_prep <= live_interp;
     start_prep <= start_interp;
     end_prep <= end_interp;
     last_valid <= valid_prep;
-    last_slot <= slot_prep;
     live_last <= live_prep;
     last_end <= end_prep;
     loop_valid <= last_valid;
-    loop_slot <= last_slot;
     live_loop <= live_last;
     end_loop <= last_end;
     out_valid <= loop_valid;
-    out_slot <= loop_slot;
     out_live <= live_loop;
     if (!rst_n) begin
       valid_read <= 1'b0;
@@ -110,6 +104,26 @@ module engine_lane #(
       loop_valid <= 1'b0;
       out_valid <= 1'b0;
     end
+  end
+
+  // Slots of a two-lane engine. With four lanes every item is slot 0, and
+  // registers that only ever hold 0 would start the worst setup paths.
+  if (SLOTS > 1) begin : g_slots
+    always_ff @(posedge clk) begin
+      slot_read <= item_slot;
+      slot_interp <= slot_read;
+      slot_prep <= slot_interp;
+      last_slot <= slot_prep;
+      loop_slot <= last_slot;
+      out_slot <= loop_slot;
+    end
+  end else begin : g_one_slot
+    assign slot_read = 1'b0;
+    assign slot_interp = 1'b0;
+    assign slot_prep = 1'b0;
+    assign last_slot = 1'b0;
+    assign loop_slot = 1'b0;
+    assign out_slot = 1'b0;
   end
 
   assign prep_start = start_prep;

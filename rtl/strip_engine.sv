@@ -190,8 +190,6 @@ module strip_engine #(
   logic [LANES-1:0]                lane_last_end;
   logic [LANES-1:0]                lane_last_valid;
   logic [LANES-1:0]                lane_last_slot;
-  logic [LANES-1:0]                lane_loop_valid;
-  logic [LANES-1:0]                lane_loop_slot;
   logic [LANES-1:0]                lane_out_valid;
   logic [LANES-1:0]                lane_out_slot;
   logic [LANES-1:0]                lane_out_live;
@@ -249,8 +247,6 @@ module strip_engine #(
       .last_end      (lane_last_end[lane]),
       .last_valid    (lane_last_valid[lane]),
       .last_slot     (lane_last_slot[lane]),
-      .loop_valid    (lane_loop_valid[lane]),
-      .loop_slot     (lane_loop_slot[lane]),
       .out_valid     (lane_out_valid[lane]),
       .out_slot      (lane_out_slot[lane]),
       .out_live      (lane_out_live[lane]),
@@ -267,6 +263,26 @@ module strip_engine #(
     localparam int unsigned UPPER_SLOT = (row - 1) / LANES;
     localparam int unsigned LANE = row % LANES;
 
+    // The upper lane's loop flags again, a copy for each ink and share. One register drove
+    // about 200 loads spread over the lane below and started most of its worst setup paths.
+    logic [1:0][1:0] near_valid;
+    logic [1:0][1:0] near_slot;
+
+    always_ff @(posedge clk) begin
+      near_valid <= {4{lane_last_valid[UPPER_LANE]}};
+      if (!rst_n) begin
+        near_valid <= '0;
+      end
+    end
+
+    if (SLOTS > 1) begin : g_slots
+      always_ff @(posedge clk) begin
+        near_slot <= {4{lane_last_slot[UPPER_LANE]}};
+      end
+    end else begin : g_one_slot
+      assign near_slot = '0;
+    end
+
     error_forward #(
       .UPPER_SLOT (UPPER_SLOT),
       .LEAD       (UPPER_SLOT < row / LANES),
@@ -275,8 +291,8 @@ module strip_engine #(
       .residual   (row_residual[row - 1]),
       .last_valid (lane_last_valid[UPPER_LANE]),
       .last_slot  (lane_last_slot[UPPER_LANE]),
-      .loop_valid (lane_loop_valid[UPPER_LANE]),
-      .loop_slot  (lane_loop_slot[UPPER_LANE]),
+      .loop_valid (near_valid),
+      .loop_slot  (near_slot),
       .mask_left  (lane_prep_start[LANE]),
       .mask_right (lane_last_end[LANE]),
       .partial    (row_partial[row]),
