@@ -179,7 +179,7 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/stamps/place
 # Clock tree, route and ECO, with the libraries of both corners; the ECO stage writes the final
 # database, DEF and netlist
 back_settings = FLOW_LIBS_SS="$(LIBS_SS.$(1))" FLOW_LIBS_FF="$(LIBS_FF.$(1))" FLOW_FILL_CELLS="$(FILL_CELLS)"
-BACK_INPUTS = flow/corners.tcl flow/figures.tcl flow/load.tcl flow/report.tcl
+BACK_INPUTS = flow/corners.tcl flow/figures.tcl flow/load.tcl flow/port_delays.tcl flow/report.tcl
 
 $(BUILD)/%/stamps/cts: flow/cts.tcl $(BACK_INPUTS) flow/$$*.mk $(BUILD)/%/5_place.odb \
 		$$(CONSTRAINTS.$$*) $$(BACK_VIEWS_NEEDED.$$*) $(BUILD)/dfm/%.tcl FORCE

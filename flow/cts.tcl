@@ -4,6 +4,7 @@
 source flow/corners.tcl
 source flow/report.tcl
 source flow/figures.tcl
+source flow/port_delays.tcl
 
 # The memories' clock pins come off the clock while the tree is built and hang on the register
 # tree afterwards. Left on, they get a tree of their own that is clocked apart from the flops.
@@ -105,6 +106,7 @@ foreach sdc $env(FLOW_SDC) {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set_port_delays_behind_tree ss ff
 report_figures cts_built
 
 # Every port but the clocks meets a buffer of its own. Repair can leave a port at logic, or

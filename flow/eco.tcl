@@ -6,10 +6,12 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/report.tcl
 source flow/figures.tcl
+source flow/port_delays.tcl
 set_propagated_clock [all_clocks]
 
 set_extraction_rules_file $env(FLOW_PLATFORM)/rcx_patterns.rules
 extract_parasitics -for_timing
+set_port_delays_behind_tree ss ff
 file delete {*}[glob -nocomplain $env(FLOW_REPORTS)/eco_round_*]
 report_figures eco_before
 

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/report.tcl
 source flow/figures.tcl
+source flow/port_delays.tcl
 set_propagated_clock [all_clocks]
 
 # Pins clear of the supply straps. Pins are placed before the grid is built, and the engine's
@@ -109,6 +110,7 @@ set_global_routing_layer_adjustment $bottom-$top $env(FLOW_ROUTE_ADJUSTMENT)
 global_route -verbose -congestion_report_file $env(FLOW_REPORTS)/route_congestion.rpt
 file copy -force $env(FLOW_REPORTS)/route_congestion.rpt $env(FLOW_REPORTS)/global_route_congestion.rpt
 estimate_parasitics -global_routing
+set_port_delays_behind_tree ss ff
 report_figures global_route [list [congestion]]
 
 # Repair on the global routes, at both corners, then the touched nets routed again. Limits

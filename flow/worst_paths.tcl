@@ -2,9 +2,11 @@
 # longest net on each path: read from a layout and its extracted parasitics (FLOW_SPEF), or
 # extracted here when none is given. Writes FLOW_PATHS_OUT as tab-separated rows.
 
+# The flag comes before the constraints are read, or the port budgets lose their reference pin
+set ::clock_tree_built 1
 source flow/load.tcl
 source flow/report.tcl
-set ::clock_tree_built 1
+source flow/port_delays.tcl
 set_propagated_clock [all_clocks]
 if {[info exists env(FLOW_SPEF)] && $env(FLOW_SPEF) ne ""} {
   read_spef $env(FLOW_SPEF)
@@ -12,6 +14,7 @@ if {[info exists env(FLOW_SPEF)] && $env(FLOW_SPEF) ne ""} {
   set_extraction_rules_file $env(FLOW_PLATFORM)/rcx_patterns.rules
   extract_parasitics -for_timing
 }
+set_port_delays_behind_tree "" ""
 
 # Unit of a register or memory by its name, as the floorplan finds them
 proc unit {name} {
