@@ -20,11 +20,12 @@ ink_split_V5_CUT_PITCH = 0.058
 # Placement; SLVT cells at most this share in percent, at each level. At a density of 0.6 the
 # register block and the drop merger pack the spine where the pixel buses of the eastern engines
 # pass, and global route overflows there on M2 and M4 (201 edges in release 1.1); 0.45 spreads
-# them (54 edges on the engine of the trials, for 6% more wire), but release 1.1 keeps 0.6,
-# since the engine stays as it was (run record "Lanes and memory channels", section Top).
+# them (54 edges on the engine of the trials, for 6% more wire), but the top keeps 0.6. Of three
+# draws of the placer on the new engine, the third gave the most setup slack (+78.2 ps against
+# +48.4 and +55.8 ps in the flow) and 325 edges (run record "Engine margin", section Top).
 ink_split_SLVT_SHARE = 28
 ink_split_PLACE_DENSITY = 0.6
-ink_split_PLACE_SEED = 1
+ink_split_PLACE_SEED = 3
 ink_split_PLACE_NET_WEIGHT = 5
 ink_split_PLACE_CRITICAL_NETS = 10
 

@@ -8,16 +8,15 @@ strip_engine_ASPECT = 1.32
 strip_engine_CORE_MARGIN = 1.08
 strip_engine_MACRO_HALO = 2.0
 strip_engine_BACK_GAP = 2.0
-strip_engine_TOP_CHANNEL = 0.912
+strip_engine_TOP_CHANNEL = 2.4
 strip_engine_TAP_DISTANCE = 25
 # Memory channel widths (even, or by the signal pins that face each channel), and a band below
-# each channel's mouth: its height in um (0 for none) and its cell density in percent. Release
-# 1.1 has even channels and no band. A strip of 2.4 um above the columns, channels by pins and
-# bands of 6 um took global route's overflow from 296 edges to 4 and the routed wire down by
-# 1.4%, but lost setup slack against release 1.1 at the same share of SLVT cells, so they are
-# not the default (run record "Lanes and memory channels", sections Channels and Draws).
-strip_engine_CHANNEL_WIDTHS = even
-strip_engine_FOOT_HEIGHT = 0
+# each channel's mouth: its height in um (0 for none) and its cell density in percent. The strip
+# above the columns carries the error-line memories' shared write data; with 0.912 um, even
+# channels and no band (release 1.1) global route had 296 edges over the adjusted capacity,
+# with 2.4 um, channels by pins and bands of 6 um it has 1 to 3 (run record "Engine margin").
+strip_engine_CHANNEL_WIDTHS = pins
+strip_engine_FOOT_HEIGHT = 6
 strip_engine_FOOT_DENSITY = 50
 
 # Power grid: a pair of M5 straps each pitch, which the floorplan keeps off the memories' pin edges
@@ -39,17 +38,18 @@ strip_engine_PLACE_CRITICAL_NETS = 10
 # (percent), the hold slack that the rounds keep (ps), and whether limits are repaired again on
 # the routes.
 # Hold keeps 20 ps: sign-off's extraction read a memory input's hold 10 ps worse than the flow's.
+# The ECO keeps as much, since with 12 ps the memories' write data came out at +17.3 ps in sign-off.
 strip_engine_SETUP_MARGIN = 10
 strip_engine_HOLD_MARGIN = 20
 strip_engine_ROUTE_ADJUSTMENT = 0.10
 # Repair on the global routes without SLVT first, as after the clock tree (1), or with every
 # flavour at once (0, release 1.1)
-strip_engine_ROUTE_SLVT_FIRST = 0
+strip_engine_ROUTE_SLVT_FIRST = 1
 strip_engine_SLEW_MARGIN = 20
 strip_engine_MAX_WIRE_LENGTH = 0
 strip_engine_ECO_ROUNDS = 5
 strip_engine_ECO_SLEW_CHECK = 2
-strip_engine_ECO_HOLD_MARGIN = 12
+strip_engine_ECO_HOLD_MARGIN = 20
 strip_engine_ROUTED_LIMITS = 1
 
 
