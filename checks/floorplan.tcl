@@ -413,11 +413,15 @@ if {$level eq "strip_engine"} {
       [format "%d columns, at most %.3f um of memory in one (at most 84), tallest %.3f um (at most 84.096)" \
         [llength $columns] [um $most] [um $tallest]]
 
-    # Along the north edge, away from the spine, within track snapping
+    # Along the north edge, away from the spine, below the strip above the columns, within
+    # track snapping (0.1 um)
+    set strip [setting TOP_CHANNEL]
     set gaps [lmap column $columns {expr {[$core yMax] - [lindex $column 3]}}]
     set gap [tcl::mathfunc::max {*}$gaps]
-    item [expr {$gap >= 0 && $gap <= $dbu}] "memories north" \
-      [format "column tops at most %.3f um below the core's north edge (at most 1)" [um $gap]]
+    set nearest [tcl::mathfunc::min {*}$gaps]
+    item [expr {$nearest >= round($strip * $dbu) && $gap <= round(($strip + 0.1) * $dbu)}] "memories north" \
+      [format "column tops %.3f to %.3f um below the core's north edge (strip %.3f, at most 0.1 more)" \
+        [um $nearest] [um $gap] $strip]
 
     # Orientation and column of each memory as the floorplan script places them, west to east:
     # curve pair of lanes 0 and 1 (pins east), error lines 0 (pins west), 1 (pins east) and 2
