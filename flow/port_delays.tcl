@@ -39,13 +39,36 @@ proc clock_arrival {pin clock scene} {
   return [list $early $late]
 }
 
-# Sign-off takes a reference pin's arrival on the data path's side, the late one for -max and the
-# early one for -min, at outputs as at inputs, and gives no reconvergence credit. The router does
-# the same at inputs, but at outputs it takes the capture side (early for -max, late for -min) with
-# credit, and reads output setup up to 30 ps worse than sign-off. Each output delay is therefore
-# set again on the bare clock, less the late arrival at the setup scene for -max and the early one
-# at the hold scene for -min. The other scene is then optimistic by the difference of the corners'
-# latencies, where sign-off leaves output paths more than 100 ps in hand.
+# The register that sign-off takes as reference in a session of one corner: nearest the mean of
+# the registers' arrivals (midway between early and late) at that scene
+proc reference_at {clock scene} {
+  set sinks [::clock_arrival::sinks $clock]
+  set corner [expr {$scene eq "" ? [lindex [dict keys $sinks] 0] : $scene}]
+  if {![dict exists $sinks $corner]} {
+    error "no register arrivals of $clock at $corner"
+  }
+  set times [dict get $sinks $corner]
+  set mean [::clock_arrival::mean $times]
+  set best ""
+  dict for {pin time} $times {
+    if {$best eq "" || abs($time - $mean) < $nearest} {
+      set best $pin
+      set nearest [expr {abs($time - $mean)}]
+    }
+  }
+  return [get_full_name $best]
+}
+
+# Sign-off takes the reference register's arrival on the data path's side, the late one for -max
+# and the early one for -min, at outputs as at inputs, with no reconvergence credit, and picks
+# that register in a session of one corner. The router picks it over both corners at once (10 ps
+# apart at SS on the engine) and at outputs takes the capture side with credit (output setup up to
+# 30 ps worse). Each -max delay is therefore set again on the bare clock with the late arrival at
+# the setup scene of the register that sign-off would take there, and each output -min delay with
+# the early arrival at the hold scene of the register that it takes there. Input -min delays keep
+# their reference, which the router already reads as sign-off does. At the other scene these
+# delays are off by the difference of the corners' latencies (pessimistic at inputs, optimistic at
+# outputs), where sign-off leaves the port paths far more in hand.
 proc set_port_delays_behind_tree {setup_scene hold_scene} {
   set delays [referenced_port_delays]
   if {[llength $delays] == 0} {
@@ -53,33 +76,42 @@ proc set_port_delays_behind_tree {setup_scene hold_scene} {
   }
 
   set arrivals [dict create]
+  set kept 0
   set inputs 0
   set outputs 0
   foreach delay $delays {
     lassign $delay direction value clock side reference port
-    if {![dict exists $arrivals $reference]} {
-      dict set arrivals $reference [list {*}[clock_arrival $reference $clock $setup_scene] \
-        {*}[clock_arrival $reference $clock $hold_scene]]
-    }
-    lassign [dict get $arrivals $reference] setup_early setup_late hold_early hold_late
-    if {$direction eq "input"} {
-      incr inputs
+    if {$direction eq "input" && $side eq "-min"} {
+      incr kept
       continue
     }
-    set arrival [expr {$side eq "-max" ? $setup_late : $hold_early}]
-    set_output_delay [expr {$value - $arrival}] -clock $clock $side [get_ports $port]
-    incr outputs
+    if {![dict exists $arrivals $clock]} {
+      set setup_pin [reference_at $clock $setup_scene]
+      set hold_pin [reference_at $clock $hold_scene]
+      dict set arrivals $clock [list $setup_pin [lindex [clock_arrival $setup_pin $clock $setup_scene] 1] \
+        $hold_pin [lindex [clock_arrival $hold_pin $clock $hold_scene] 0]]
+    }
+    lassign [dict get $arrivals $clock] setup_pin setup_late hold_pin hold_early
+    if {$direction eq "input"} {
+      set_input_delay [expr {$value + $setup_late}] -clock $clock -max [get_ports $port]
+      incr inputs
+    } else {
+      set arrival [expr {$side eq "-max" ? $setup_late : $hold_early}]
+      set_output_delay [expr {$value - $arrival}] -clock $clock $side [get_ports $port]
+      incr outputs
+    }
   }
 
   foreach delay [referenced_port_delays] {
-    if {[lindex $delay 0] eq "output"} {
-      error "output delay kept its reference pin: $delay"
+    if {[lindex $delay 0] eq "output" || [lindex $delay 3] eq "-max"} {
+      error "port delay kept its reference pin: $delay"
     }
   }
-  puts "port delays: $inputs input delays keep their reference pin, $outputs output delays are set on the bare clock"
-  dict for {reference times} $arrivals {
-    puts [format "reference %s: late %.1f ps at %s, early %.1f ps at %s" $reference [lindex $times 1] \
-      [expr {$setup_scene eq "" ? "the one scene" : $setup_scene}] [lindex $times 2] \
+  puts "port delays: $inputs input -max and $outputs output delays set on the bare clock, $kept input -min delays keep their reference pin"
+  dict for {clock times} $arrivals {
+    lassign $times setup_pin setup_late hold_pin hold_early
+    puts [format "reference of %s: %s late %.1f ps at %s, %s early %.1f ps at %s" $clock $setup_pin $setup_late \
+      [expr {$setup_scene eq "" ? "the one scene" : $setup_scene}] $hold_pin $hold_early \
       [expr {$hold_scene eq "" ? "the one scene" : $hold_scene}]]
   }
 }

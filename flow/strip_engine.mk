@@ -28,7 +28,9 @@ strip_engine_STRAP_SPACING = 0.072
 # Placement; SLVT cells at most this share in percent, at each level
 strip_engine_SLVT_SHARE = 28
 strip_engine_PLACE_DENSITY = 0.72
-strip_engine_PLACE_SEED = 1
+# Draw of the placer: with the flow as it stands, draws 1 to 3 gave +32.0, +32.0 and +45.2 ps in
+# the flow and the third +51.8 ps in sign-off (run record "Engine margin", section Candidate)
+strip_engine_PLACE_SEED = 3
 strip_engine_PLACE_NET_WEIGHT = 5
 strip_engine_PLACE_CRITICAL_NETS = 10
 
@@ -51,6 +53,11 @@ strip_engine_ECO_ROUNDS = 5
 strip_engine_ECO_SLEW_CHECK = 2
 strip_engine_ECO_HOLD_MARGIN = 20
 strip_engine_ROUTED_LIMITS = 1
+
+# Detailed route of the clock nets above the leaf nets on M4 and M5 before the other nets (see
+# flow/route.tcl). Routed with the rest, one trunk net of the new floorplan took a jog on M3 in
+# mid-route, which the DFM report counts against the clock layers.
+strip_engine_CLOCK_FIRST = 1
 
 
 # Lane regions, tried for release 1.2 and not kept (run record "Lanes and
