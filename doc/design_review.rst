@@ -31,10 +31,13 @@ their ``+test=`` plusarg (tb/ink_split_tb.sv).
        engine (the specification, section Floorplan). Lanes fenced in
        columns or in halves were tried and lengthened the wire, with setup
        far behind at global route (run record Lanes and memory channels,
-       runs L1 to L3), so the patches stay.
+       runs L1 to L3), so the patches stay. The engine of the candidate for
+       release 1.2 (run record Engine margin, section Candidate) places its
+       lanes the same way, below columns that stop 2.4 um short of the
+       core's north edge.
      - floorplan check in CI (macros inside the core with halos,
-       orientation, pin sides), the committed placement picture, and the
-       lane runs L1 to L3
+       orientation, pin sides, the strip above the columns), the committed
+       placement pictures, and the lane runs L1 to L3
    * - 2
      - Engines draining alone break the stitch merge. With S = 6,144 and
        O = 64, engine 0 takes its last column at beat B while engine 1 is at

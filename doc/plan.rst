@@ -264,6 +264,21 @@ Because tokens can arrive in any pattern, the row below never counts cycles.
 Each lane keeps its last four residuals in token order, and the next lane
 takes the one that belongs to its token whatever the spacing.
 
+The choice depends on whether the upper row's item of an earlier token is
+still in the loop, which the upper lane's ``loop_valid`` tells. That one
+register used to steer the residual muxes of both inks and both shares of
+the lane below, about 400 loads spread over the lane, and started most of
+release 1.1's worst setup paths. Each forward into the row below
+(``g_forward[k]`` in ``strip_engine``) now registers its own copies of the
+flag from ``last_valid``, one for each ink's prep share and last share, so
+every copy steers one group of muxes and holds the same value as
+``loop_valid`` in every cycle. The last share, ``floor((r + 1) / 8)``,
+reaches the lane below as ``floor(r / 8)`` plus a carry that is set when the
+three low bits of ``r`` are all ones, so that the lane adds it into its
+demand in the same carry chain as the prep stage's amount. These changes
+and the slot registers below are commit bc9c4d3, where the RTL freeze now
+stands; release 1.1's RTL is that of commit 976645d.
+
 Error line timing
 ~~~~~~~~~~~~~~~~~
 
@@ -291,7 +306,9 @@ Two lanes
 ~~~~~~~~~
 
 With ``LANES = 2`` lane ``k`` takes rows ``k`` and ``k + 2``, one in each of
-two cycles, with a carry for each. Row ``i`` is still skewed by ``3 * i``
+two cycles, with a carry for each. Only then does a lane build its slot
+registers (``slot_read`` to ``out_slot``); with four lanes every item is slot
+0 and the slot is a constant. Row ``i`` is still skewed by ``3 * i``
 positions, and the shares from row 1 to row 2 pass from lane 1 to lane 0.
 The distributor admits one beat every second cycle (a counter at the west
 edge), so the block takes half the beats a cycle and the same pixels per lane
@@ -411,21 +428,16 @@ stretched each lane's own nets: the placed wire grew 18% and setup fell by
 140 ps at global route. Two regions of two lanes each did better but still
 trailed the free placement, so no regions are set and the patches stay.
 
-The columns stop 0.912 um short of the core's north edge
-(19 M4 tracks), and with the core margin that leaves a strip of about 2 um
-above them. Nets between channels cross the columns there. With the columns
-flush, the strip overflowed by three tracks on a trial layout, and the
-router sent a memory enable round the columns' feet, some 360 um, which
-broke the slew limit. In release 1.1's global route this strip still holds
-177 of the 296 gcell edges over the adjusted capacity (the error-line
-memories' shared write data crossing from the first channel to the second),
-and the first two channels, which face 542 and 532 signal pins against the
-third's 276, hold most of the rest at their mouths. A strip of 2.4 um,
-channels sized by those pins (9.9, 10.0 and 6.8 um) and a half-empty band
-below each mouth left 4 such edges and 0.9 to 2.1% less wire, but lost
-setup slack in every draw of the placer at release 1.1's share of SLVT cells
-(+32.2 ps in sign-off against +44.7 ps), so release 1.1 keeps the strip of
-0.912 um and even channels (run record Lanes and memory channels).
+The columns stop 2.4 um short of the core's north edge (50 M4 tracks), and
+nets between channels cross the columns in the strip that this leaves. The
+error-line memories' shared write data crosses there from the first channel
+to the second. Each channel keeps its least width (two halos and room for
+five hold buffers an input, half full) and shares the rest of the width by
+the signal pins that face it, and below each channel's mouth a band of 6 um
+holds cells at half density. With the new RTL this floorplan leaves 1 gcell
+edge over the adjusted capacity at global route and 209,750 um of routed
+wire (run record Engine margin). Release 1.1 has a strip of 0.912 um and
+even channels, with 296 such edges, 177 of them in the strip.
 
 A memory's signal pins all lie on one edge, 24 nm deep, with its M4 supply
 strips starting 24 nm further in. An engine M5 supply strap that crosses that

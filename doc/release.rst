@@ -7,15 +7,24 @@ empty build folder, which ran the sign-off command at both levels with
 ``--release``, followed by ``make handoff`` in the same checkout at
 the same commit.
 The RTL is that of commit 976645d, and R11's layout is byte for byte that of
-release 1.0 (runs R8 and R9). Later commits add flow settings whose defaults
-are R11's, documents and run records (``runs/release-1.1.rst``); the default
-build at each of them gives R11's GDS at both levels.
+release 1.0 (runs R8 and R9). Commits up to 7ade102 add flow settings whose
+defaults are R11's, documents and run records (``runs/release-1.1.rst``),
+and the default build at each of them gives R11's GDS at both levels.
 
 Release 1.1 stays the release after the work towards a release 1.2, which
 tried to place the engine's lanes by the data flow, to widen the strip above
 its memory columns and size its channels by their pins: none of those
 layouts was better than R11 on every figure (the run record Lanes and memory
 channels, section Best figure of each target), so no release 1.2 was made.
+
+A second attempt changed the engine's RTL at the causes of its worst paths
+(commit bc9c4d3, where the RTL is now frozen), corrected the flow's reading
+of the port budgets and took the wider strip and pin-sized channels on the
+new RTL (the run record Engine margin). Its engine, the default build at the
+last commit, signs off with +51.8 ps of setup and 46.25 mW against R11's
++44.7 ps and 46.51 mW, but no release run was made on it, so release 1.1
+remains the release. Later commits therefore no longer rebuild R11's GDS by
+default; release 1.1 builds from a checkout of commit 3b8dc9f.
 
 What changed from release 1.0
 -----------------------------
@@ -115,10 +124,14 @@ Known weaknesses
   all with free tracks: 177 in the strip above the memory columns and most
   of the rest at the mouths of the first two channels. Detailed routing
   clears them, but an ECO there has little room.
-- The router times the engine's input port paths from the clock's edge at
-  zero, where sign-off counts the reference register's clock arrival (about
-  195 ps), so the flow neither places nor repairs for them. Release 1.1's
-  worst such path has +92.7 ps in sign-off.
+- Release 1.1's flow read output port paths 16 to 31 ps worse than
+  sign-off, and input paths by the difference between the reference
+  registers that the router and sign-off pick (a few ps on R11). An earlier
+  note here that the router times input ports from the clock's edge at zero
+  was wrong: that reading came from a report script that read the
+  constraints before the clock-tree flag (the run record Engine margin,
+  section Port timing). Release 1.1's worst input path has +92.7 ps in
+  sign-off.
 - The decks were run on 357 of the top's 1,785 windows and 39 of the
   engine's 192, as the sign-off command draws them. Two further draws at
   each level on R11's layout found nothing either, and with R11's they

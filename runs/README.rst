@@ -51,11 +51,29 @@ D0 draw 3            (3cb55bd)     strip_engine  GDS        +42.9      +18.6    
 D1 draw 1            (3cb55bd)     strip_engine  GDS        +26.3      +18.8       4         0      17,360
 D1 draw 2            (3cb55bd)     strip_engine  GDS        +33.1      +19.3       4         0      17,360
 D1 draw 3            (3cb55bd)     strip_engine  GDS        +32.7      +19.0       2         0      17,360
+E0 draw 1            (3cb55bd)     strip_engine  GDS        +27.3      +19.3       250       0      17,360
 E0 draw 2            (3cb55bd)     strip_engine  GDS        +29.6      +19.3       281       0      17,360
+E0 draw 3            (3cb55bd)     strip_engine  GDS        +30.6      +19.5       348       0      17,360
 F0 draw 1            (3cb55bd)     strip_engine  GDS        +27.5      +19.2       62        0      17,360
 F0 draw 2            (3cb55bd)     strip_engine  GDS        +23.9      +19.0       14        0      17,360
 T6 density 0.5       (3cb55bd)     ink_split     GDS        +68.9      +27.2       133       0      174,460
 T7 density 0.45      (3cb55bd)     ink_split     GDS        +63.8      +25.9       54        0      174,460
+r1 flag copies       (7ade102)     strip_engine  GDS        +34.3      +19.3       282       0      17,535
+r2 and slots         (7ade102)     strip_engine  GDS        +40.1      +19.0       251       0      17,470
+r4 late choice       (7ade102)     strip_engine  GDS        +21.6      +19.0       326       0      17,352
+r6 last share        (bc9c4d3)     strip_engine  GDS        +45.2      +18.6       216       0      17,233
+p6 outputs           (17ed6a1)     strip_engine  GDS        +34.2      +18.3       263       0      17,233
+p6c draw 1           (17ed6a1)     strip_engine  GDS        +45.4      +18.5       1         0      17,233
+p6c draw 2           (17ed6a1)     strip_engine  GDS        +35.4      +19.2       1         0      17,233
+p6c draw 3           (17ed6a1)     strip_engine  GDS        +26.5      +19.0       3         0      17,233
+Q3 ECO hold 20       (7fa36f1)     strip_engine  GDS        +45.5      +22.7       1         0      17,233
+Q3 top draw 3        (7fa36f1)     ink_split     GDS        +78.2      +22.7       325       0      173,329
+Q4 clock first       (7fa36f1)     strip_engine  GDS        +45.4      +22.6       1         0      17,233
+Q4 top draw 3        (7fa36f1)     ink_split     GDS        +53.7      +25.6       318       0      173,329
+K draw 1             (410f773)     strip_engine  GDS        +32.0      +22.7       1         0      17,233
+K draw 2             (410f773)     strip_engine  GDS        +32.0      +22.7       1         0      17,233
+K3 candidate         (410f773)     strip_engine  GDS        +45.2      +22.8       1         0      17,233
+K3 candidate top     (410f773)     ink_split     GDS        +76.5      +24.9       242       0      173,329
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 
 TNS was 0 at every level and stage listed. R1 ran on the tree that became
@@ -76,8 +94,16 @@ L0 to F0 are the runs of the run record Lanes and memory channels, each in a
 build folder of its own on the tree that became the commit in parentheses,
 with the settings that the record names; L1 to L3 were judged at global
 route and not routed on. L0 rebuilt R11's engine (the same GDS digest). The
-default build at that commit is still R11's, both levels to the byte. E0's
-other two draws and T8 (the top at 0.6 on C2's engine) are in the record.
+default build at that commit is still R11's, both levels to the byte. T8
+(the top at 0.6 on C2's engine) is in the record.
+
+r1 to K3 are the runs of the run record Engine margin, each in a build
+folder of its own on the tree that became the commit in parentheses (r1, r2
+and r4 with RTL that no commit holds, on top of 7ade102), with the settings
+that the record names. r1 and r2 synthesized to dies over the locked goal of
+17,400 um2 and were judged for their paths only. K3 is the default build at
+commit 410f773 (the placer's third draw), and its engine signed off whole
+with SIGNOFF PASS (``build/signoff/strip_engine``).
 
 The trials of the third pass ran in build folders of their own on the tree
 that became the commit in parentheses: T1 with the straps kept off the
@@ -223,8 +249,11 @@ The RTL was frozen at commit 20468c7, after runs R3, ``strip_engine`` and
 a review case and a failing test each, both in the clock and reset unit:
 a5e9a89 retimes both edges of each reset (bench run ``reset_edge``), and
 976645d holds the divider only once the register domain's reset register is
-low (run ``reset_start``). The RTL is frozen again at 976645d, and a later
-change needs a reason from a report, a review or a failing test.
+low (run ``reset_start``). The RTL was frozen again at 976645d (release
+1.1). Commit bc9c4d3 changed the engine at three causes that release 1.1's
+sign-off endpoint tables show (run record Engine margin, section RTL at the
+causes), and the RTL is frozen there; a later change needs a reason from a
+report, a review or a failing test.
 
 Records
 -------

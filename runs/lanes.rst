@@ -368,7 +368,11 @@ Weaknesses found
   reference register's clock arrival (194.7 ps), and the router at zero. In
   R11 the path has +92.7 ps in sign-off, so it does not bind release 1.1,
   but a new floorplan can move such registers away from their ports unseen.
-  Not worked round.
+  Not worked round. Later measurement (run record Engine margin, section
+  Port timing) showed that the stages that repair read input ports as
+  sign-off does; the 196 ps came from ``flow/worst_paths.tcl``, which read
+  the constraints before the clock-tree flag, and the D1 figure above is that
+  script's.
 - The flow's setup slack moves by about 10 ps from one draw of the placer to
   the next (D0 and D1), as much as the changes judged here, so a single run
   decides nothing; three draws were run for each floorplan, one of each
