@@ -147,6 +147,19 @@ if {[llength $unplaced] > 0} {
   error "ports without a pin: $unplaced"
 }
 
+# Bus corridor: the spine's southern half over CORRIDOR_LENGTH um west of the middle channel is
+# kept free of cells in global placement. The pixel buses of the eastern engines cross it on M2
+# and M4, and the placer would otherwise pack the register block and the drop merger there. Only
+# the southern half, since over the whole height the spine's logic moved east of the channel and
+# lost setup. The blockage is soft, so that legalization and repair can still put buffers in it.
+if {$env(FLOW_CORRIDOR_LENGTH) > 0} {
+  set corridor_east [expr {double([[[$block findInst u_engine5] getBBox] xMax]) / $dbu}]
+  set corridor_west [expr {$corridor_east - $env(FLOW_CORRIDOR_LENGTH)}]
+  create_blockage -soft -region [list $corridor_west $spine_bottom $corridor_east $spine_center]
+  puts [format "bus corridor kept free of cells: x %.2f to %.2f um, y %.2f to %.2f um" \
+    $corridor_west $corridor_east $spine_bottom $spine_center]
+}
+
 # Taps, and rows cut around the engines
 tapcell -distance $env(FLOW_TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $env(FLOW_MACRO_HALO) -halo_width_y $env(FLOW_MACRO_HALO)

@@ -8,6 +8,10 @@ ink_split_CORE_MARGIN = 1.08
 ink_split_MACRO_HALO = 2.0
 ink_split_TAP_DISTANCE = 25
 
+# Bus corridor: length of the spine's southern half west of the middle channel that is kept free
+# of cells in global placement (um, 0 for none as in release 1.1); 97 clears it from x 150 um
+ink_split_CORRIDOR_LENGTH = 0
+
 # Power grid: M6 and M7 straps on the free tracks between kept ones, a group of each net every
 # so many tracks (a multiple of the kept tracks' step); V5 cut pitch across an M5 strap (um).
 # M7 has a group every 16 tracks: with one every 32, the M7 straps between the chip's feed rows,
