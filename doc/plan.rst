@@ -279,6 +279,13 @@ demand in the same carry chain as the prep stage's amount. These changes
 and the slot registers below are commit bc9c4d3, where the RTL freeze now
 stands; release 1.1's RTL is that of commit 976645d.
 
+Synthesis builds the loop's saturating sums and compares from the kit's full
+adders, in chains of 8 to 12 cells from a prepared threshold or volume to
+the next carry. None of its own datapath options shortened them within the
+area that the die-area goal leaves (run record Engine margin, section
+Synthesis options), and six of the engine's twenty worst setup paths in
+release 1.2 run through them.
+
 Error line timing
 ~~~~~~~~~~~~~~~~~
 
