@@ -74,6 +74,8 @@ K draw 1             (410f773)     strip_engine  GDS        +32.0      +22.7    
 K draw 2             (410f773)     strip_engine  GDS        +32.0      +22.7       1         0      17,233
 K3 candidate         (410f773)     strip_engine  GDS        +45.2      +22.8       1         0      17,233
 K3 candidate top     (410f773)     ink_split     GDS        +76.5      +24.9       242       0      173,329
+R12 stopped          28aa01f       strip_engine  GDS        +45.2      +22.8       1         0      17,233
+R12 stopped          28aa01f       ink_split     GDS        +76.5      +24.9       242       0      173,329
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 
 TNS was 0 at every level and stage listed. R1 ran on the tree that became
@@ -103,7 +105,11 @@ and r4 with RTL that no commit holds, on top of 7ade102), with the settings
 that the record names. r1 and r2 synthesized to dies over the locked goal of
 17,400 um2 and were judged for their paths only. K3 is the default build at
 commit 410f773 (the placer's third draw), and its engine signed off whole
-with SIGNOFF PASS (``build/signoff/strip_engine``).
+with SIGNOFF PASS (``build/signoff/strip_engine``). R12 rebuilt K3 from a
+clean checkout of commit 28aa01f (the same GDS digests) and ran ``make
+signoff SIGNOFF_RUN=release``: the engine ended SIGNOFF PASS, and the top's
+run was stopped while its IR check was still solving (run record Engine
+margin, section Release run).
 
 The trials of the third pass ran in build folders of their own on the tree
 that became the commit in parentheses: T1 with the straps kept off the
@@ -203,6 +209,29 @@ again                  folder
 ``drc_engine_seed5``                               74 windows over the three draws with R11's
 ``drc_top_seed2``,     R11's layout  ink_split     drc passes on two more draws of 357 of 1785 windows;
 ``drc_top_seed3``                                  684 windows over the three draws with R11's
+``so/r1``              r1            strip_engine  slack, power pass: setup +39.4 ps, hold +18.27 ps,
+                                                   46.50 mW
+``so/r2``              r2            strip_engine  slack, power pass: setup +40.8 ps, hold +18.81 ps,
+                                                   46.24 mW
+``so/r2c``             r2, C2 plan   strip_engine  slack, power pass: setup +35.8 ps, hold +18.30 ps,
+                                                   46.28 mW
+``so/p6c1``            p6c draw 1    strip_engine  slack, power pass: setup +52.2 ps, hold +17.30 ps,
+                                                   45.98 mW
+``so/q3e``             Q3            strip_engine  SIGNOFF PASS, 28 checks: setup +52.3 ps, hold
+                                                   +21.78 ps, 46.24 mW (``--record``)
+``so/q3t``             Q3 top        ink_split     8 checks pass: setup +67.3 ps, hold +17.34 ps
+``so/cand``            K draw 1      strip_engine  slack, power pass: setup +43.1 ps, hold +21.9 ps
+``strip_engine``       K3            strip_engine  SIGNOFF PASS, 28 checks: setup +51.8 ps, hold
+                                                   +21.80 ps, 46.25 mW (``--record``)
+``so/c3t``, ``c3tp``   K3 top        ink_split     bench, size, placement, routing, slack, constrained,
+                                                   exceptions, power pass: +80.7 ps, +26.5 ps, 396.33 mW
+                                                   (``--record``)
+engine deck draws      R12           strip_engine  drc passes on two more draws (``drc_r12_engine_s2``,
+                                                   ``_s3``); 72 of 192 windows over three draws
+top deck draws         R12           ink_split     drc passes on two more draws (``drc_r12_top_s2``,
+                                                   ``_s3``); 692 of 1785 windows over three draws
+R12 (``rel13``)        R12           strip_engine  SIGNOFF PASS at ``--release``, 29 checks
+R12 (``rel13``)        R12           ink_split     26 checks pass; stopped in ir before a verdict
 =====================  ============  ============  ========================================================
 
 CI

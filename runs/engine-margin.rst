@@ -18,8 +18,12 @@ sign-off does. The default build (run K3, the candidate for release 1.2) signed 
 the engine with SIGNOFF PASS at +51.8 ps setup and +21.8 ps hold, 1 gcell
 edge over the adjusted capacity, 209,750 um of wire and 46.25 mW, against
 release 1.1's +44.7 ps, +18.6 ps, 296 edges, 216,363 um and 46.51 mW. The
-target of +60 ps was missed. A release run of the candidate (R12) was
-started on commit 28aa01f; the section Release run records it.
+target of +60 ps was missed. A release run of the candidate (R12) passed the
+engine at ``--release`` and every check of the top but its IR drop, which
+had not finished after three and a half hours when the run was stopped
+(section Release run), so no release 1.2 was made and release 1.1 remains
+the release. The default build at the last commit of these runs is the
+candidate.
 
 Baseline (release 1.1, run R11)
 -------------------------------
@@ -476,6 +480,20 @@ The engine ended SIGNOFF PASS at ``--release`` with 29 checks, ``record``
 among them (18 of 18 figures within 2% of ``runs/signoff.csv``), mutants 28
 of 30 and 18 of 20 with the survivors of release 1.1 less two that are now
 proved equivalent, and coverage of 288 of 288 lines and 113 of 113 branches.
+
+The top's run passed 26 checks, among them slack (+80.7 ps, +26.5 ps), power
+(396.33 mW, each engine at the 46.25 mW of its own run), mutants (the same
+survivors as release 1.1), coverage, drc, lvs and equivalence. Its ir check
+solved VDD by 03:53 and VSS by 04:23, moved the feed points onto the
+solver's nodes and solved VSS again by 05:34; it had not finished when R12
+was stopped at 06:2x, before the top's verdict, its ``levels``, ``goals``
+and ``record`` checks, the project's checks and ``make handoff``. Of the
+project's checks, the floorplan, scan chains, four-state, SLVT, flat timing,
+clock tree and DFM checks were run on K3's build folder, which holds the
+same layout (flat timing +51.8 ps and +21.8 ps; block skew 37.0 ps at SS,
+24.9 ps inside an engine, the top's registers within 10.6 ps of the
+engines' mean); the IR sum and the IR check with the engines spread need the
+top's ir run and were not.
 
 Further draws of the deck on R12's layout, each in an output folder of its
 own (``signoff run signoff/NAME.toml -D flow=... --only drc --seed N``),
