@@ -22,9 +22,10 @@ A second attempt changed the engine's RTL at the causes of its worst paths
 of the port budgets and took the wider strip and pin-sized channels on the
 new RTL (the run record Engine margin). Its engine, the default build at the
 last commit, signs off with +51.8 ps of setup and 46.25 mW against R11's
-+44.7 ps and 46.51 mW. Its release run (R12) passed the engine at
-``--release`` and every check of the top but the IR drop, which had not
-finished when the run was stopped, so release 1.1 remains the release. Later commits therefore no longer rebuild R11's GDS by
++44.7 ps and 46.51 mW. Its release run (R12) ended SIGNOFF PASS at
+``--release`` at both levels, but the top's IR drop rose to 1.35% on VDD and
+1.50% on VSS against R11's 1.34% and 1.38%, so release 1.1 remains the
+release. Later commits therefore no longer rebuild R11's GDS by
 default; release 1.1 builds from a checkout of commit 3b8dc9f.
 
 What changed from release 1.0

@@ -107,8 +107,9 @@ that the record names. r1 and r2 synthesized to dies over the locked goal of
 commit 410f773 (the placer's third draw), and its engine signed off whole
 with SIGNOFF PASS (``build/signoff/strip_engine``). R12 rebuilt K3 from a
 clean checkout of commit 28aa01f (the same GDS digests) and ran ``make
-signoff SIGNOFF_RUN=release``: the engine ended SIGNOFF PASS, and the top's
-run was stopped while its IR check was still solving (run record Engine
+signoff SIGNOFF_RUN=release``: both levels ended SIGNOFF PASS at
+``--release``, the top with a higher IR drop than release 1.1's; the
+project's checks were stopped at the session's end (run record Engine
 margin, section Release run).
 
 The trials of the third pass ran in build folders of their own on the tree
@@ -231,7 +232,8 @@ engine deck draws      R12           strip_engine  drc passes on two more draws 
 top deck draws         R12           ink_split     drc passes on two more draws (``drc_r12_top_s2``,
                                                    ``_s3``); 692 of 1785 windows over three draws
 R12 (``rel13``)        R12           strip_engine  SIGNOFF PASS at ``--release``, 29 checks
-R12 (``rel13``)        R12           ink_split     26 checks pass; stopped in ir before a verdict
+R12 (``rel13``)        R12           ink_split     SIGNOFF PASS at ``--release``, 30 checks; IR drop
+                                                   1.35% VDD, 1.50% VSS
 =====================  ============  ============  ========================================================
 
 CI

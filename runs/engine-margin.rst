@@ -18,12 +18,13 @@ sign-off does. The default build (run K3, the candidate for release 1.2) signed 
 the engine with SIGNOFF PASS at +51.8 ps setup and +21.8 ps hold, 1 gcell
 edge over the adjusted capacity, 209,750 um of wire and 46.25 mW, against
 release 1.1's +44.7 ps, +18.6 ps, 296 edges, 216,363 um and 46.51 mW. The
-target of +60 ps was missed. A release run of the candidate (R12) passed the
-engine at ``--release`` and every check of the top but its IR drop, which
-had not finished after three and a half hours when the run was stopped
-(section Release run), so no release 1.2 was made and release 1.1 remains
-the release. The default build at the last commit of these runs is the
-candidate.
+target of +60 ps was missed. The release run of the candidate (R12) ended
+SIGNOFF PASS at ``--release`` at both levels, but the top's IR drop rose to
+1.35% on VDD and 1.50% on VSS at ``u_engine0`` (release 1.1: 1.34% and
+1.38%, the limit 1.5%), so the layout is not at least as good as release
+1.1's on every figure, no release 1.2 was made and release 1.1 remains the
+release (section Release run). The default build at the last commit of
+these runs is the candidate.
 
 Baseline (release 1.1, run R11)
 -------------------------------
@@ -460,11 +461,11 @@ Best figure of each target
      - met
    * - 5. Everything else at least as good as release 1.1
      - engine hold +21.8 ps (+18.6), DFM report clean at both levels, flat
-       timing +51.8 / +21.8 ps (+44.7 / +18.6), throughput 1.0, engine
-       mutants and coverage pass, 62% utilization at the floor plan on a
-       17,233 um2 die (17,360)
-     - the top's IR drop, the clock-tree check and the top's mutants come
-       from the release run (section Release run)
+       timing +51.8 / +21.8 ps (+44.7 / +18.6), skew 37.0 / 24.9 ps (42.7 /
+       28.4), throughput 1.0, mutants and coverage as release 1.1's or
+       better, 62% utilization at the floor plan on a 17,233 um2 die (17,360)
+     - missed on one figure: the top's IR drop, 1.35% / 1.50% against 1.34% /
+       1.38% (R12)
    * - 6. Top under 201 edges, wire at most 3% above 531,793 um
      - 242 edges at +2.0% wire (K3)
      - missed: the register block and AXI slave still sit in the eastern
@@ -481,16 +482,28 @@ among them (18 of 18 figures within 2% of ``runs/signoff.csv``), mutants 28
 of 30 and 18 of 20 with the survivors of release 1.1 less two that are now
 proved equivalent, and coverage of 288 of 288 lines and 113 of 113 branches.
 
-The top's run passed 26 checks, among them slack (+80.7 ps, +26.5 ps), power
-(396.33 mW, each engine at the 46.25 mW of its own run), mutants (the same
-survivors as release 1.1), coverage, drc, lvs and equivalence. Its ir check
-solved VDD by 03:53 and VSS by 04:23, moved the feed points onto the
-solver's nodes and solved VSS again by 05:34; it had not finished when R12
-was stopped at 06:2x, before the top's verdict, its ``levels``, ``goals``
-and ``record`` checks, the project's checks and ``make handoff``. Of the
-project's checks, the floorplan, scan chains, four-state, SLVT, flat timing,
-clock tree and DFM checks were run on K3's build folder, which holds the
-same layout (flat timing +51.8 ps and +21.8 ps; block skew 37.0 ps at SS,
+The top ended SIGNOFF PASS at ``--release`` with 30 checks, ``levels``,
+``goals`` and ``record`` (19 of 19) among them::
+
+    PASS  mutants      2 of 2 items passed, 2202 s
+    PASS  ir           2 of 2 items passed, 13721 s
+            pass drop/VDD: 1.3486 % (at most 1.5), 9.44 mV at u_engine0 (61.452, 262.845)
+            pass drop/VSS: 1.4977 % (at most 1.5), 10.5 mV at u_engine0 (61.26, 262.845)
+    SIGNOFF PASS ink_split: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Slack +80.7 ps and +26.5 ps, power 396.3 mW with each engine at the 46.25
+mW of its own run, mutants 29 of 30 and 16 of 20 (release 1.1's survivors),
+coverage 693 of 693 lines and 298 of 300 branches. The top's IR drop is the
+one figure that is worse than release 1.1's: its worst node moved from
+``u_engine4`` to ``u_engine0`` and VSS rose from 1.38% to 1.50%, at the
+limit, although each engine draws 0.26 mW less. The engine's own drop fell
+from 0.52% to 0.31%, so the cause lies in how the top's grid takes the
+engines' current at their abstract's pins with the new engine floorplan;
+it was not traced further. The project's checks were still running when
+R12 was stopped at the session's end, and ``make handoff`` was not run. Of
+the project's checks, the scan chains (43,188 flops on the 16 chains),
+four-state, SLVT, flat timing, clock tree and DFM checks were run on K3's
+build folder, which holds the same layout, and the floorplan check in CI (flat timing +51.8 ps and +21.8 ps; block skew 37.0 ps at SS,
 24.9 ps inside an engine, the top's registers within 10.6 ps of the
 engines' mean); the IR sum and the IR check with the engines spread need the
 top's ir run and were not.
