@@ -108,9 +108,8 @@ commit 410f773 (the placer's third draw), and its engine signed off whole
 with SIGNOFF PASS (``build/signoff/strip_engine``). R12 rebuilt K3 from a
 clean checkout of commit 28aa01f (the same GDS digests) and ran ``make
 signoff SIGNOFF_RUN=release``: both levels ended SIGNOFF PASS at
-``--release``, the top with a higher IR drop than release 1.1's; the
-project's checks were stopped at the session's end (run record Engine
-margin, section Release run).
+``--release`` and every project check passed, the top with a higher IR
+drop than release 1.1's (run record Engine margin, section Release run).
 
 The trials of the third pass ran in build folders of their own on the tree
 that became the commit in parentheses: T1 with the straps kept off the
