@@ -13,7 +13,7 @@ ci: ci-function ci-flow ci-early ci-layout check-floorplan check-floorplan-fails
 ci-function: ci-flow
 	signoff run signoff/strip_engine.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_strip_engine
 	signoff run signoff/ink_split.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function_ink_split
-	$(MAKE) bench-reset_start
+	$(MAKE) bench-reset_start bench-reset_request
 
 ci-flow:
 	$(MAKE) all

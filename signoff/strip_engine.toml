@@ -67,9 +67,9 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the engine has no clock gate or reset bypass, so test mode changes nothing inside it; the port stays for the chip's test wiring"
 
-# reset_min from its held power-up state, which forces flops inside the RTL, and runs with the
-# assertions on the design's state: neither can be a run of the design's bench, which does not
-# reach inside the design. The top's RTL is listed, because this level's RTL is the engine alone.
+# reset_min from its held and request power-up states, which force flops inside the RTL, and
+# runs with the assertions on the design's state: neither can be a run of the design's bench,
+# which does not reach inside the design. The top's RTL is listed, because this level's RTL is the engine alone.
 [[extra_bench]]
 top = "ink_split_tb"
 files = [
@@ -88,4 +88,4 @@ files = [
   "tb/ink_split_tb.sv",
 ]
 defines = ["BENCH_WHITE_BOX"]
-plusargs = ["+test=reset_min +seed=11 +start=held", "+test=workload +seed=1", "+test=core_reset +seed=4"]
+plusargs = ["+test=reset_min +seed=11 +start=held", "+test=reset_min +seed=12 +start=request", "+test=workload +seed=1", "+test=core_reset +seed=4"]

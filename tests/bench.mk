@@ -18,7 +18,7 @@ VERILATOR_BENCH = verilator --binary --timing --timescale 1ns/1ps $(BENCH_DEFINE
 	-j $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 # Runs of the top bench
-BENCH_RUNS = workload bubbles bubbles_again core_reset reg_reset reset_min registers extremes divider reset_edge reset_start
+BENCH_RUNS = workload bubbles bubbles_again core_reset reg_reset reset_min registers extremes divider reset_edge reset_start reset_request
 BENCH_ARGS.workload = +test=workload +seed=1
 BENCH_ARGS.bubbles = +test=bubbles +seed=2
 BENCH_ARGS.bubbles_again = +test=bubbles +seed=3
@@ -30,6 +30,7 @@ BENCH_ARGS.extremes = +test=extremes +seed=8
 BENCH_ARGS.divider = +test=divider +seed=9
 BENCH_ARGS.reset_edge = +test=reset_edge +seed=10
 BENCH_ARGS.reset_start = +test=reset_min +seed=11 +start=held
+BENCH_ARGS.reset_request = +test=reset_min +seed=12 +start=request
 
 # Runs of the engine bench at LANES = 2
 ENGINE_BENCH_RUNS = 1 2 3
