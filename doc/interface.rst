@@ -103,9 +103,12 @@ Pages and throughput
 --------------------
 
 A page starts with a write of 1 to ``CONTROL.START``. The block copies the
-settings, passes them to the engines and then raises ``pix_ready``. It takes
-exactly ``N`` pixel beats and gives exactly ``N`` drop beats. ``STATUS.BUSY``
-is 1 from the START write's response until the last drop beat has been taken.
+settings, passes them to the engines and then raises ``pix_ready``, which may
+come before or after the START's response. It takes exactly ``N`` pixel beats
+and gives exactly ``N`` drop beats. ``STATUS.BUSY`` is 1 from the START
+write's response until the last drop beat has been taken. A STATUS read, START
+or curve access taken at the second rising edge of ``axi_clk`` after that
+beat is taken, or later, sees BUSY 0.
 
 ``pix_ready`` is low while no page runs, after the ``N``-th beat, while the
 output buffer has no room for another token in flight, and in a core reset.
@@ -126,7 +129,8 @@ Registers
 Registers are 32 bits at word addresses. A write must set all four strobes;
 a write with any strobe clear is refused with SLVERR and changes nothing. An
 address that is not in the table is answered with SLVERR, and reads there
-return 0. Reserved bits read 0.
+return 0. A write to ``ID`` or ``STATUS`` is answered OKAY and changes
+nothing. Reserved bits read 0.
 
 ==========  ======================  ====  ===========  ========================================
 Address     Name                    Type  Reset        Fields
@@ -175,6 +179,11 @@ register unchanged and sets ``ERROR.SETTING_REFUSED``:
 - ``OVERLAP`` above 64,
 - ``ROW_GROUPS`` of 0.
 
+``STRIP_WIDTH`` and ``OVERLAP`` are judged on the whole written word, so
+0x2040 is refused as above 6,144. ``ROW_GROUPS`` is judged on bits 15:0
+alone, so 0x10005 is taken as 5 and 0x10000 is refused as 0. The other
+registers ignore reserved bits on a write.
+
 A START is refused with SLVERR, starts nothing and sets
 ``ERROR.START_REFUSED`` when a page is running (BUSY), when the core domain
 is in reset, or when ``O`` is above ``S / 2``. Otherwise its response comes
@@ -190,8 +199,9 @@ OKAY at once. A write to ``CURVE_DARK`` writes ``{dark half, holding
 register}`` to word ``w`` of every lane's memory of engine ``e``, and is
 answered only once the core domain has done it. A read of either half reads
 word ``w`` from engine ``e``'s lane 0 memory and returns that half, once the
-core domain has answered. The holding register is shared by all engines and
-is 0 after a register reset.
+core domain has answered. The holding register is shared by all engines,
+keeps its value through a ``CURVE_DARK`` write and is 0 after a register
+reset.
 
 A curve access is refused with SLVERR, sets ``ERROR.CURVE_REFUSED`` and does
 nothing while a page runs (BUSY) or while the core domain is in reset. A read
@@ -208,8 +218,9 @@ rise together for one cycle once both ``axi_awvalid`` and ``axi_wvalid`` are
 high, and ``axi_arready`` rises for one cycle once ``axi_arvalid`` is high.
 When a write (address and data both valid) and a read are offered in the same
 cycle, the write is taken first and the read after its response has been
-taken, so the read sees the write. A new transfer is taken only after the
-previous response has been taken.
+taken, so the read sees the write. A write address or write data offered
+alone does not hold off a read, which is taken and answered meanwhile. A new
+transfer is taken only after the previous response has been taken.
 
 Resets
 ------
@@ -235,21 +246,31 @@ Event                      Outcome
                            tokens in flight and the output buffer are dropped. Register
                            settings and curve memories keep their contents. BUSY reads 0
                            and CORE_RESET 1. A START or curve access in progress is
-                           answered with SLVERR, and new ones are refused.
+                           answered with SLVERR and sets no ERROR bit. New ones are
+                           refused and set START_REFUSED or CURVE_REFUSED.
 ``core_rst_n`` released    ``pix_ready`` stays low until the next START. The first START is
                            accepted once CORE_RESET reads 0.
 ``reg_rst_n`` low          ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
                            and ``axi_rvalid`` fall at the second or third rising edge of
                            ``axi_clk`` after the fall. Registers return to their reset
                            values and a transfer in progress is dropped without a response.
-                           A running page goes on with the settings it took. A curve access
-                           already passed to the core domain completes there.
+                           A running page goes on with the settings it took, and BUSY
+                           stays 1 until it ends, because STATUS follows the core domain.
+                           A START that the slave has taken may still start its page
+                           although its response is dropped, and BUSY shows whether it
+                           did. A curve access already passed to the core domain completes
+                           there.
 ``reg_rst_n`` released     the slave takes no transfer before the third rising edge of
                            ``axi_clk`` after the release. A transfer offered from the first
                            edge on is taken once the slave is ready.
 both low                   ``axi_clk`` keeps its phase for 11 rising edges of ``clk`` and
                            is low from the 15th on, counted from the first edge after the
-                           later fall, until either is released.
+                           later fall, until either is released. Both counts are one edge
+                           later when the fall comes too close to that edge for the
+                           synchronizer's first stage to take it. With both low from
+                           power-up, its last rising edge comes at or before the 14th
+                           rising edge of ``clk``, or it gives none, and it is low from
+                           the 15th on until either is released.
 =========================  ==================================================================
 
 The divider keeps running through either reset alone. When both resets are
@@ -258,14 +279,19 @@ synchronizer, in which the register domain's reset takes effect, and then
 stops low. The core domain takes no request from the register domain until
 the register domain's reset has acted and been released. Once ``axi_clk`` has
 stopped, it rises on the fourth rising edge of ``clk`` after the first of the
-two is released, and on every second edge after that. When both are low
-together for fewer than 15 edges, ``axi_clk`` either keeps its phase
-throughout or stops and restarts in that way, depending on where the release
-falls against the synchronizer.
+two is released, and on every second edge after that. This holds after
+power-up too, and the register domain's reset register then resets the
+register domain on the ``axi_clk`` edges after the restart, before any AXI
+port opens. When both are low together for fewer than 15 edges, ``axi_clk``
+either keeps its phase throughout or stops and restarts in that way,
+depending on where the release falls against the synchronizer.
 
 In test mode ``axi_clk`` follows ``clk``. When ``test_mode`` falls,
 ``axi_clk`` rises on the second rising edge of ``clk`` after the fall, and on
-every second edge after that.
+every second edge after that. When both resets have by then been low long
+enough to stop ``axi_clk`` as above, counted in test mode as in function, it
+stays low instead and restarts on the fourth rising edge of ``clk`` after the
+first release.
 
 Engine ports
 ------------
@@ -285,7 +311,7 @@ Port              Dir    Width  Use
 ``px_valid``      in     1      a token (one a cycle at most, at ``LANES = 2`` one
                                 every second cycle at most)
 ``px_live``       in     1      the slot is a position of this engine's page
-``px_first``      in     1      the position is 0 (with ``px_live``)
+``px_first``      in     1      the position is 0 (ignored with ``px_live`` low)
 ``px_data``       in     64     four channel values, row ``i`` in bits ``16 * i`` up
 ``dr_valid``      out    1      a token leaves
 ``dr_data``       out    16     the drop slot of the token
@@ -305,6 +331,15 @@ Each token at ``px_valid`` gives exactly one token at ``dr_valid`` a fixed
 number of cycles later, in order. The drop slot of token ``t`` holds the
 drops of the pixels that entered with token ``t - 9``, and zero where that
 slot was not live. A token with ``px_live`` low is a null pixel.
+
+A page must end after column ``S - 1`` of a row group, or with ``rst_n``. The
+nine tokens that bring out its last drops may be the next page's own first
+tokens, with the same settings and no null token between the pages.
+``rst_n`` drops every token in flight with no ``dr_valid`` for it, and the
+drop slots of the first nine tokens after the reset are zero. ``st_idle`` is
+low by the second rising edge of ``clk`` after a live token is taken, and
+high again by the third edge after the token with the last live position's
+drops leaves.
 
 Settings are written over ``cfg_*`` only while the engine is idle, before a
 page. ``cfg_addr`` 0 is ``S`` (bits 12:0). Addresses 1 to 7 hold ladder entry

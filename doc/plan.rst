@@ -346,10 +346,12 @@ its phase at the boundary and the AXI budgets count from it. In test mode the
 gate is held open, and the whole block shifts on one clock at 200 MHz.
 
 The divider keeps running through a reset of either domain alone. Once both
-resets have been asserted together for 12 cycles of ``clk``, by which time
-the register domain's reset has taken effect, it is held with ``reg_clk`` low,
-and it restarts in a stated phase when either is released or when test mode
-ends (see the interface specification).
+resets have been asserted together for 12 cycles of ``clk`` and the register
+domain's reset chain (its synchronizer's two stages and its reset register)
+is low, it is held with ``reg_clk`` low. It restarts in a stated phase when
+either reset is released, and not when test mode ends (see the interface
+specification). None of those flops is reset, so a flop of the chain that
+powers up high keeps ``reg_clk`` running until the reset has passed it.
 
 Each reset has its own two-flop synchronizer on the clock of its domain, which
 retimes both its assertion and its release. No flop, memory pin or output

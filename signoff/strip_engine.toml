@@ -25,8 +25,9 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# Port budgets of the partition, from the top's spine registers: a third of the period for
-# the top's clock-to-output, wire and skew, the rest for the engine
+# Port budgets from the top's spine registers. In func the top keeps 35% of the period
+# (333 ps) for its clock-to-output, wire and skew, and the engine the rest. Scan ports and
+# shift mode have half the period.
 [[timing.port]]
 name = "scan_*"
 input_pct = [0.0, 50.0]
