@@ -3,9 +3,9 @@
 // Each reset is retimed on both edges by a synchronizer on its own clock, whose
 // output gates its domain's ready and valid ports and, registered, resets its
 // logic. A third synchronizer sees the two resets together and, once they have
-// been low for 12 cycles and the register domain's reset chain is low, holds the
-// divider with reg_clk low, which gives the divider a fixed phase when the first
-// of them is released.
+// been low for 12 cycles and the register domain's reset has reached its reset
+// register, holds the divider with reg_clk low, which gives the divider a fixed
+// phase when the first of them is released.
 module clock_reset
   import ink_split_pkg::*;
 (
@@ -31,37 +31,33 @@ module clock_reset
   logic either_rst_n;
   logic either_sync_n;
   logic [11:0] both_low;
-  logic reg_reset_chain_n;
   logic divider_run_n;
   logic divider_phase;
   logic divider_enable;
   logic core_running;
-  logic reg_rst_stage1_n;
 
   // Divider hold
-  // reg_clk runs on for 12 cycles after both resets are seen low, and until every flop of
-  // the register domain's reset chain (its synchronizer's two stages and the reset
-  // register) is low. None of these flops is reset, and at power-up any of them, and the
-  // run-on register, can start in any state. With the whole chain low the register domain
-  // is in the state that its reset leads to: its ports are closed, and the reset register
-  // resets its logic on each reg_clk edge after the divider restarts, before the
-  // synchronizer's output can rise. A chain flop that starts high keeps reg_clk running
-  // until the reset has passed it.
+  // reg_clk runs on for 12 cycles after both resets are seen low, and until the register
+  // domain's synchronizer output and reset register are both low. None of these flops is
+  // reset, and at power-up any of them, and the run-on register, can start in any state.
+  // With both low the register domain's ports are closed, reg_running falls, and the reset
+  // register resets the register domain on the first reg_clk edge after the restart, which
+  // is the first edge at which the synchronizer's output can rise. The synchronizer's first
+  // stage stays out of the hold, since it may feed nothing but the second stage; a stale 1
+  // in it from power-up reaches the output for one reg_clk cycle after the restart.
   assign either_rst_n = core_rst_n | reg_rst_n;
 
   reset_sync u_divider_reset_sync (
     .clk(clk),
     .rst_n(either_rst_n),
-    .sync_rst_n(either_sync_n),
-    .stage1()
+    .sync_rst_n(either_sync_n)
   );
 
   always_ff @(posedge clk) begin
     both_low <= {both_low[10:0], ~either_sync_n};
   end
 
-  assign reg_reset_chain_n = reg_rst_stage1_n | reg_rst_sync_n | reg_reset_n;
-  assign divider_run_n = either_sync_n | ~&both_low | reg_reset_chain_n;
+  assign divider_run_n = either_sync_n | ~&both_low | reg_rst_sync_n | reg_reset_n;
 
   // Divider
   // The phase flop is cleared while the divider is held and in test mode, so
@@ -83,8 +79,7 @@ module clock_reset
   reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n(core_rst_n),
-    .sync_rst_n(core_rst_sync_n),
-    .stage1()
+    .sync_rst_n(core_rst_sync_n)
   );
 
   always_ff @(posedge clk) begin
@@ -96,8 +91,7 @@ module clock_reset
   reset_sync u_reg_reset_sync (
     .clk(reg_clk),
     .rst_n(reg_rst_n),
-    .sync_rst_n(reg_rst_sync_n),
-    .stage1(reg_rst_stage1_n)
+    .sync_rst_n(reg_rst_sync_n)
   );
 
   always_ff @(posedge reg_clk) begin
@@ -116,8 +110,8 @@ module clock_reset
   // Register reset as the core domain sees it
   // While both resets are asserted reg_clk stops, but only with the synchronizer's output
   // low, so reg_running is low within two clk edges and stays low until that output rises
-  // on a reg_clk edge at which the reset register has already reset the register domain.
-  // The core domain takes no request from it before then.
+  // on a reg_clk edge at which the reset register resets the register domain. The core
+  // domain takes no request from it before then.
   sync_bit u_reg_reset_sync_bit (
     .clk(clk),
     .async_in(reg_rst_sync_n),
