@@ -172,14 +172,18 @@ their ``+test=`` plusarg (tb/ink_split_tb.sv).
      - Each reset passes a two-flop synchronizer on its own clock for both
        edges, and nothing else sees the raw input. Ports fall at the second
        or third edge of their clock. The divider runs on for 12 cycles once
-       both resets are low, and stops only once the register domain's reset
-       register is low, so that the register domain's reset acts before
-       ``reg_clk`` stops, from any power-up state.
+       both resets are low, and stops only once the register domain's
+       synchronizer output and reset register are both low. Neither flop is
+       reset, so from any power-up state the register domain's ports are
+       closed when ``reg_clk`` stops, and its reset acts at the first
+       ``reg_clk`` edge after the restart, before the core domain can take a
+       request from it.
      - bench run ``reset_edge`` (resets 1 to 100 ps either side of an edge,
        alone and together) and the check in every run that ports change only
        at their clock's rising edges; the run fails on the design before the
-       fix. Run ``reset_min`` starts from the worst power-up state of the
-       divider hold.
+       fix. Runs ``reset_start`` and ``reset_request`` start ``reset_min``
+       from the two power-up states of the divider hold that failed earlier
+       designs (run record Power-up with both resets low).
    * - 18
      - The top's IR analysis might draw only its own cells' current, with
        each engine fed ideally, so that both levels pass while the real drop

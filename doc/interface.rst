@@ -280,9 +280,9 @@ stops low. The core domain takes no request from the register domain until
 the register domain's reset has acted and been released. Once ``axi_clk`` has
 stopped, it rises on the fourth rising edge of ``clk`` after the first of the
 two is released, and on every second edge after that. This holds after
-power-up too, and the register domain's reset register then resets the
-register domain on the ``axi_clk`` edges after the restart, before any AXI
-port opens. When both are low together for fewer than 15 edges, ``axi_clk``
+power-up too. The register domain's reset register then resets the register
+domain from the first ``axi_clk`` edge after the restart, and the AXI outputs
+may hold any value until the third, as after any power-up. When both are low together for fewer than 15 edges, ``axi_clk``
 either keeps its phase throughout or stops and restarts in that way,
 depending on where the release falls against the synchronizer.
 

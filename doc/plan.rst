@@ -347,11 +347,11 @@ gate is held open, and the whole block shifts on one clock at 200 MHz.
 
 The divider keeps running through a reset of either domain alone. Once both
 resets have been asserted together for 12 cycles of ``clk`` and the register
-domain's reset chain (its synchronizer's two stages and its reset register)
-is low, it is held with ``reg_clk`` low. It restarts in a stated phase when
-either reset is released, and not when test mode ends (see the interface
-specification). None of those flops is reset, so a flop of the chain that
-powers up high keeps ``reg_clk`` running until the reset has passed it.
+domain's synchronizer output and reset register are both low, it is held with
+``reg_clk`` low. It restarts in a stated phase when either reset is released,
+and not when test mode ends (see the interface specification). Neither flop is
+reset, so one that powers up high keeps ``reg_clk`` running until the reset
+has passed it.
 
 Each reset has its own two-flop synchronizer on the clock of its domain, which
 retimes both its assertion and its release. No flop, memory pin or output
