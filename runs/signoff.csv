@@ -3,19 +3,19 @@ ink_split,bench_cycles,5688
 ink_split,bench_pixels_per_lane_cycle,1
 ink_split,bench_window_end_ns,5052.74
 ink_split,bench_window_start_ns,2647.04
-ink_split,cell_area_um2,6548.56
+ink_split,cell_area_um2,7214.05
 ink_split,core_area_um2,171501
 ink_split,die_area_um2,173329
 ink_split,excepted_endpoints,16
 ink_split,exceptions,8
-ink_split,hold_slack_ns,0.026523
+ink_split,hold_slack_ns,0.025735
 ink_split,max_delays_ns,0.952
 ink_split,period_ns,0.952
-ink_split,power_mw,396.326
-ink_split,setup_slack_ns,0.080669
-ink_split,synth_cells,29135
+ink_split,power_mw,398.355
+ink_split,setup_slack_ns,0.05048
+ink_split,synth_cells,29341
 ink_split,timed_endpoints,37007
-ink_split,wire_length_um,542298
+ink_split,wire_length_um,555490
 strip_engine,bench_cycles,5688
 strip_engine,bench_pixels_per_lane_cycle,1
 strip_engine,bench_window_end_ns,5052.74
