@@ -276,8 +276,9 @@ every copy steers one group of muxes and holds the same value as
 reaches the lane below as ``floor(r / 8)`` plus a carry that is set when the
 three low bits of ``r`` are all ones, so that the lane adds it into its
 demand in the same carry chain as the prep stage's amount. These changes
-and the slot registers below are commit bc9c4d3, where the RTL freeze now
-stands; release 1.1's RTL is that of commit 976645d.
+and the slot registers below are commit bc9c4d3. The RTL freeze now stands
+at commit c994beb, which mends the divider hold (section Clocks, resets and
+test), and release 1.1's RTL is that of commit 976645d.
 
 Synthesis builds the loop's saturating sums and compares from the kit's full
 adders, in chains of 8 to 12 cells from a prepared threshold or volume to

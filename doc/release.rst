@@ -11,22 +11,76 @@ release 1.0 (runs R8 and R9). Commits up to 7ade102 add flow settings whose
 defaults are R11's, documents and run records (``runs/release-1.1.rst``),
 and the default build at each of them gives R11's GDS at both levels.
 
-Release 1.1 stays the release after the work towards a release 1.2, which
-tried to place the engine's lanes by the data flow, to widen the strip above
-its memory columns and size its channels by their pins: none of those
-layouts was better than R11 on every figure (the run record Lanes and memory
-channels, section Best figure of each target), so no release 1.2 was made.
+Release 1.1 has a fault at power-up, mended at commit c994beb (the run
+record Power-up with both resets low). With both resets low from power-up,
+the divider can stop ``axi_clk`` before the register domain's reset has
+reached its synchronizer. The core domain then takes a START request left
+from power-up as soon as its reset ends, starts a page with the power-up
+settings, and refuses every later START and curve access until a core
+reset. In a cycle model of the clock and reset unit, 72 of 1,000,000 random
+power-up states led there.
 
-A second attempt changed the engine's RTL at the causes of its worst paths
-(commit bc9c4d3, where the RTL is now frozen), corrected the flow's reading
-of the port budgets and took the wider strip and pin-sized channels on the
-new RTL (the run record Engine margin). Its engine, the default build at the
-last commit, signs off with +51.8 ps of setup and 46.25 mW against R11's
-+44.7 ps and 46.51 mW. Its release run (R12) ended SIGNOFF PASS at
+The design at the last commit is run R14: the top with that mend, on the
+engine of run K3, signed off by ``make signoff`` from a clean checkout of
+commit c994beb (the README's table). R14 was signed off with ``--record``,
+not at ``--release``, so it is not a release. K3's engine came from the
+work towards a release 1.2 (the run records Lanes and memory channels and
+Engine margin). Its own release run R12 ended SIGNOFF PASS at
 ``--release`` at both levels, but the top's IR drop rose to 1.35% on VDD and
-1.50% on VSS against R11's 1.34% and 1.38%, so release 1.1 remains the
-release. Later commits therefore no longer rebuild R11's GDS by
-default; release 1.1 builds from a checkout of commit 3b8dc9f.
+1.50% on VSS against R11's 1.34% and 1.38%, so no release 1.2 was made from
+it. The default build no longer gives R11's GDS, and release 1.1 builds from
+a checkout of commit 3b8dc9f.
+
+Run R14
+-------
+
+=================  ==============  ================================================================
+Level              Verdict (R14)   Checks
+=================  ==============  ================================================================
+``strip_engine``   SIGNOFF PASS    28 passed with ``--record``
+``ink_split``      SIGNOFF PASS    29 passed with ``--record``, ``ir`` and ``levels`` among them
+=================  ==============  ================================================================
+
+All nine of the project's checks in ``make signoff`` passed in R14, and the
+target ended with "the design is signed off (record run)". ``make handoff``
+then built the hand-off views in the same checkout and read them back: each
+of the 796 signal pins lies over a GDS pin shape of its name, and the GDS
+streamed a second time has the same digest, b72c6880... (the integration
+notes). ``.ci/run`` passed at commit c994beb with an empty build folder
+and an empty home folder (35 min 34 s). Figures that differ from release
+1.1:
+
+==============================  ==================  ==================
+Figure                          Release 1.1 (R11)   R14
+==============================  ==================  ==================
+Engine setup, SS                +44.7 ps            +51.8 ps
+Engine hold, FF                 +18.6 ps            +21.8 ps
+Engine die                      17,360 um2          17,233 um2
+Engine power                    46.51 mW            46.25 mW
+Engine IR drop, VDD / VSS       0.52% / 0.49%       0.31% / 0.30%
+Top setup, SS                   +57.0 ps            +50.5 ps
+Top hold, FF                    +24.4 ps            +25.7 ps
+Top die                         174,469 um2         173,329 um2
+Top's own power                 25.76 mW            28.36 mW
+Block power                     397.85 mW           398.36 mW
+Top IR drop, VDD / VSS          1.34% / 1.38%       1.35% / 1.499%
+Top SLVT share                  1.8%                5.6%
+==============================  ==================  ==================
+
+Known weaknesses of R14, beside release 1.1's below that still apply:
+
+- The top's IR drop on VSS is 1.499% against its 1.5% share (README,
+  section Status). The rise from release 1.1 came with K3's engine and was
+  not traced to its cause.
+- The top's layout of this draw needed about 10,000 repair buffers at
+  global route (56,936 cells against 48,758 in R13's draw of the same flow),
+  which raises its SLVT share and its own power. Its global route has 275
+  gcell edges over the adjusted capacity (201 in release 1.1).
+- With the divider stopped at power-up, a synchronizer first stage that
+  powers up high can open the AXI ports for one ``axi_clk`` cycle after the
+  restart while ``reg_rst_n`` is still low. The interface document allows
+  it, since it falls within the first three ``axi_clk`` edges since
+  power-up (the run record Power-up with both resets low).
 
 What changed from release 1.0
 -----------------------------
@@ -69,8 +123,8 @@ Hand-off views                 built by ``make handoff`` into ``build/handoff/``
                                the integration notes
 Documents                      the specification, the interface document, the design review,
                                the integration notes and this page
-Run records                    ``runs/``, with ``runs/signoff.csv`` recorded on R10's layout,
-                               which is R11's
+Run records                    ``runs/``, with ``runs/signoff.csv`` recorded by R14; release
+                               1.1's figures are in it at commit 3b8dc9f
 =============================  ==============================================================
 
 No netlist, routed database, GDS, SPEF or log is committed. The hand-off

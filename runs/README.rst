@@ -74,8 +74,12 @@ K draw 1             (410f773)     strip_engine  GDS        +32.0      +22.7    
 K draw 2             (410f773)     strip_engine  GDS        +32.0      +22.7       1         0      17,233
 K3 candidate         (410f773)     strip_engine  GDS        +45.2      +22.8       1         0      17,233
 K3 candidate top     (410f773)     ink_split     GDS        +76.5      +24.9       242       0      173,329
-R12 stopped          28aa01f       strip_engine  GDS        +45.2      +22.8       1         0      17,233
-R12 stopped          28aa01f       ink_split     GDS        +76.5      +24.9       242       0      173,329
+R12 release run      28aa01f       strip_engine  GDS        +45.2      +22.8       1         0      17,233
+R12 release run      28aa01f       ink_split     GDS        +76.5      +24.9       242       0      173,329
+R13 stopped          b7e668f       strip_engine  GDS        +45.2      +22.8       1         0      17,233
+R13 stopped          b7e668f       ink_split     GDS        +58.5      +26.9       235       0      173,329
+R14 mended top       c994beb       strip_engine  GDS        +45.2      +22.8       1         0      17,233
+R14 mended top       c994beb       ink_split     GDS        +33.4      +27.6       275       0      173,329
 ===================  ============  ============  =========  =========  ==========  ========  =====  ==============
 
 TNS was 0 at every level and stage listed. R1 ran on the tree that became
@@ -110,6 +114,13 @@ clean checkout of commit 28aa01f (the same GDS digests) and ran ``make
 signoff SIGNOFF_RUN=release``: both levels ended SIGNOFF PASS at
 ``--release`` and every project check passed, the top with a higher IR
 drop than release 1.1's (run record Engine margin, section Release run).
+
+R13 and R14 are ``make signoff`` from clean checkouts of the commits named,
+each with an empty build folder (run record Power-up with both resets low).
+Both rebuilt K3's engine (the same GDS digest) and laid the top out again
+with the mended clock and reset unit. R13 was stopped once the top's
+crossings check had failed on the first attempt at the mend. R14, at the
+final mend, signed off both levels and passed every project check.
 
 The trials of the third pass ran in build folders of their own on the tree
 that became the commit in parentheses: T1 with the straps kept off the
@@ -233,6 +244,12 @@ top deck draws         R12           ink_split     drc passes on two more draws 
 R12 (``rel13``)        R12           strip_engine  SIGNOFF PASS at ``--release``, 29 checks
 R12 (``rel13``)        R12           ink_split     SIGNOFF PASS at ``--release``, 30 checks; IR drop
                                                    1.35% VDD, 1.50% VSS
+R13 (``r13``)          R13           strip_engine  SIGNOFF PASS, 28 checks, K3's figures
+R13 (``r13``)          R13           ink_split     FAIL: crossings (the register synchronizer's first stage
+                                                   feeds the clock gate); stopped after mutants
+R14 (``r14``)          R14           strip_engine  SIGNOFF PASS, 28 checks, K3's figures (``--record``)
+R14 (``r14``)          R14           ink_split     SIGNOFF PASS, 29 checks: setup +50.5 ps, hold +25.7 ps,
+                                                   398.36 mW, IR drop 1.35% VDD, 1.499% VSS (``--record``)
 =====================  ============  ============  ========================================================
 
 CI
@@ -271,6 +288,13 @@ passed. Its build gave R11's GDS digest at both levels, and the equivalence
 checker ran in ``build/equivalence`` of that checkout. Later commits change
 only documents and run records.
 
+For the mend of the power-up fault, ``.ci/run`` ran in a clean checkout with
+an empty build folder and an empty home folder at commit b7e668f, from 14:07
+to 14:49 (41 min 56 s), and at commit c994beb, from 14:58 to 15:34 (35 min
+34 s), beside R13 and R14, and passed both times. The build at c994beb gave
+R14's GDS digest at both levels. Later commits change only documents and run
+records.
+
 RTL freeze
 ----------
 
@@ -282,8 +306,12 @@ a5e9a89 retimes both edges of each reset (bench run ``reset_edge``), and
 low (run ``reset_start``). The RTL was frozen again at 976645d (release
 1.1). Commit bc9c4d3 changed the engine at three causes that release 1.1's
 sign-off endpoint tables show (run record Engine margin, section RTL at the
-causes), and the RTL is frozen there; a later change needs a reason from a
-report, a review or a failing test.
+causes). Commit c994beb holds the divider until the register domain's
+synchronizer output and reset register are low (bench run
+``reset_request``, which fails on the RTL before it, and the crossings check
+of run R13, which failed on the first attempt at b7e668f; run record
+Power-up with both resets low), and the RTL is frozen there; a later change needs a reason from a report, a review or a failing
+test.
 
 Records
 -------
@@ -312,3 +340,11 @@ Records
   regions, the channels, strip and feet, the draws, the placer's timing
   weights, the strip alone and the top's density (L0 to F0, T5 to T8), and
   why release 1.1 stays.
+- ``engine-margin.rst``: release 1.1's endpoints under +60 ps and hold
+  buffers by cause, the engine's RTL at those causes, the flow's port
+  budgets as sign-off reads them, the wider strip and pin-sized channels on
+  the new RTL, and the release run R12 of its candidate K3 (r1 to K3, R12).
+- ``power-up.rst``: the divider hold that could stop ``reg_clk`` before the
+  register domain's reset reached its synchronizer, its mend in the clock
+  and reset unit, and run R13, which laid out both levels with it and
+  signed them off.
