@@ -23,12 +23,13 @@ hold was::
 It rested on three such flops. The run-on register ``both_low`` can power up
 full and the reset register ``reg_reset_n`` low while the register
 synchronizer's output ``reg_rst_sync_n`` powers up high. The hold then stops
-``reg_clk`` at the first ``clk`` edge, the synchronizer never passes the
-reset, and ``reg_running``, its copy on ``clk``, stays high through the
-reset. When ``core_rst_n`` rises, ``core_take`` in the register block sees
-``core_request`` and ``reg_running`` high and takes the request before
-``reg_clk`` has restarted. With the synchronizer's first stage also high,
-the register domain gets no reset edge at all.
+``reg_clk`` at the first ``clk`` edge, the synchronizer cannot pass the
+reset while the clock is stopped, and ``reg_running``, its copy on ``clk``,
+stays high through the reset. When ``core_rst_n`` rises, ``core_take`` in
+the register block sees ``core_request`` and ``reg_running`` high and takes
+the request before ``reg_clk`` has restarted. The register domain's reset
+then acts only at the first ``reg_clk`` edge after the restart, with
+``reg_reset_n`` still low, too late to stop the take.
 
 Mend
 ----
